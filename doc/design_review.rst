@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a failing case. The table keeps the result and names the test or run
+that covers each finding. Bench runs are the ``+test=`` runs of
+``tb/windhoek_pcd_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Strong records formatted only when the weak pass read the strong sums
+       back: with 5 FIFO entries and ``rec_ready`` high, strong entries for
+       gates 0 to 4 are reserved by cycle 256 and the weak pass needs one at
+       cycle 264, so nothing moves.
+     - serious
+     - Each trip's record is formatted when its own sums complete. A pass
+       reserves an entry only when it is ready to issue the gate's reads, so
+       every reservation fills within ``SLOT + 64`` cycles. Eight entries.
+     - Bench runs ``backpressure`` (long and random ``rec_ready`` low) and
+       ``workload`` (``FIGURE segment_cycles``)
+   * - O2
+     - 2.3 mm2 of cells in a 2,940 x 2,100 um die is 76% at the start and the
+       middle strip needs 145% of its area.
+     - serious
+     - The outline follows 62% of the synthesized area; each strip is sized
+       from its units' synthesized area at no more than about 65%.
+     - ``scripts/check_floorplan`` on the placed database, and the placed
+       density picture in ``runs/``
+   * - O3
+     - Three segments are live at full rate, so one tag register per ingress
+       parity stamps segment ``m`` with the tag of ``m+2``.
+     - minor
+     - Tags are held per strong half and per moment bank.
+     - Bench run ``workload`` (six segments, distinct tags, every record's
+       tag checked)
+   * - O4
+     - Moment-bank writes of the strong pass meet reads of the weak pass on
+       the same single-port bank.
+     - minor
+     - Writes only where ``phase`` is even, reads only where it is odd.
+     - Bench run ``workload`` (bit-exact weak records) and the cube and
+       moment access assertions
+   * - O5
+     - I = Q = 32,767 rotated by pi/4 gives 46,341, beyond 16 bits.
+     - minor
+     - The ingress saturates cohered I and Q and counts it in ``SATCNT``.
+     - Case ``tests/cases/fullscale`` in bench run ``fullscale``
+   * - L1
+     - ``cells = 220000`` lets the netlist reach 330,000 cells.
+     - serious as reported
+     - None. The locked figure is a ceiling. The planned size stays about
+       110,000; the first synthesis's count is recorded and ``LANES`` is set
+       from it. A count above 150,000 is reported, not passed.
+     - First synthesis record in ``runs/``
+   * - L2
+     - Truncation at "the weak-cube write register" means four sites about
+       490 um apart, 520 to 880 cells of rounding, and no single place for
+       the new flop.
+     - serious
+     - Truncation happens once, in the notch output word register at the weak
+       column's west mouths. Bank registers carry 16-bit values only.
+     - Revision B sign-off (``frozen`` cells added and moved) and its
+       equivalence proof
+   * - L3
+     - ``presetn`` falling during a core write clears the held address and
+       data; ``rst_n`` falling after the acknowledge returns zero read data
+       with ``apb_ready``.
+     - serious
+     - Data registers across the handshake have no reset, the core reset
+       state is synchronized into ``pclk``, and ``u_apb`` ends accesses with
+       ``apb_slverr`` and no effect while the core is in reset.
+     - Bench runs ``reset_core``, ``reset_apb`` and ``reset_both`` (each
+       reset in every ``pclk`` cycle of an access, in mid-stream, and an
+       access right after each reset)
+   * - L4
+     - SRAM input hold fixed at the fast corner only leaves about -90 ps at
+       the slow corner on about 1,300 pins.
+     - minor
+     - SRAM clock pins lead their bank registers by about 0.3 ns and the
+       remaining delay is sized at the slow corner.
+     - Sign-off hold at slow and fast on the first routed database (due in
+       the first full pass)
+   * - L5
+     - Revision B's new flop is a new sink of the frozen clock tree.
+     - minor
+     - Listed under ``except`` of the revision B ``[frozen]`` table, with its
+       reason.
+     - Revision B sign-off
+   * - B1
+     - A 16 x 16 Booth multiply is about 1,021 cells; 95 multipliers and
+       20,000 flops give 120,000 to 180,000 cells.
+     - serious
+     - Budget restated as 110,000 to 180,000 cells, widths settled by the
+       model, three-multiply complex products, and the datapath sized by
+       ``LANES``.
+     - First synthesis at both ``LANES`` values in ``runs/``, and
+       ``model/widths.py``
+   * - B2
+     - SRAM read slack is about 0.3 ns, not 0.5.
+     - minor
+     - Restated; the SRAM clock lead adds to it.
+     - Placed and routed setup at slow on the read capture registers (due in
+       the first full pass)
+   * - B3
+     - Latency left out the last gate's weak read.
+     - minor
+     - About 2,410 cycles at two lanes, within 4,300.
+     - Bench run ``workload`` (``FIGURE latency_cycles``)
+   * - B4
+     - Top straps crossed the keep-out.
+     - minor
+     - TopMetal1 and TopMetal2 straps stop at its edges.
+     - ``scripts/check_floorplan`` on the placed and routed database

@@ -1,0 +1,279 @@
+Windhoek-PCD microarchitecture
+==============================
+
+This document fixes how the units of ``windhoek_pcd`` meet: the shared time
+base, the cube access slots, and the ports of the units that are written
+apart from their neighbours. The function of every unit is given bit-exactly
+in ``interface.rst``.
+
+Time base
+---------
+
+The datapath handles ``LANES`` samples a cycle at every stage, so its size
+follows ``LANES``. The derived constants are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - At two lanes
+     - Meaning
+   * - ``FRAME``
+     - 8 / LANES
+     - 4
+     - cycles between four-bank reads of one pass
+   * - ``SLOT``
+     - 16 x FRAME
+     - 64
+     - cycles of one gate in a pass
+   * - ``PERIOD``
+     - 32 x SLOT
+     - 2,048
+     - cycles of one segment in a pass
+
+``u_sched`` owns a free-running counter ``phase`` that counts 0 to
+``SLOT - 1`` and resets to 0. Every other unit that needs the time base takes
+``phase`` from it. Gate slots of the strong pass begin where ``phase`` is 0.
+
+Strong pass
+-----------
+
+The strong pass of a segment reads strong half ``h`` gate by gate. A gate slot
+of gate ``g`` issues read ``f`` (0 to 15) where ``phase == FRAME*f``, to all
+four banks of the half at address ``16g + f``. The cube returns the four words
+three cycles later, so the strong read data is valid where
+``phase == FRAME*f + 3``. A slot in which no gate can start (no segment, or no
+record FIFO entry free) carries no reads, and the pipelines behind it see no
+valid data for that slot. They never stall.
+
+``u_sched`` starts a gate slot only after reserving one record FIFO entry
+for that gate's strong record. It hands strong half ``h`` back to the ingress
+during the last gate slot, early enough that the ingress's first writes land
+after the pass's last read of the half and late enough that they never meet a
+read of the pass. This keeps the segment period at exactly ``PERIOD`` with
+beats offered back to back.
+
+Word and bank order
+~~~~~~~~~~~~~~~~~~~
+
+A 64-bit cube word holds two adjacent sub-gates ``2k`` and ``2k+1`` of one
+gate and pulse: bits 15:0 I and 31:16 Q of sub-gate ``2k``, bits 47:32 I and
+63:48 Q of sub-gate ``2k+1``. Bank ``{p[0], k}`` of a half (0 to 3) holds
+pulse ``p`` at address ``16g + p[4:1]``. Half 0 is banks 0 to 3 of a cube,
+half 1 is banks 4 to 7.
+
+The four words of a read are passed on as one 256-bit bus, bank 0 in bits
+63:0: pulse ``2f`` sub-gates 0 and 1, pulse ``2f`` sub-gates 2 and 3, pulse
+``2f+1`` sub-gates 0 and 1, pulse ``2f+1`` sub-gates 2 and 3.
+
+Weak pass and weak-cube slots
+-----------------------------
+
+``u_notch`` writes the weak half of the segment's parity gate by gate and
+pulses ``gate_done`` when the last word of a gate has been presented to the
+cube. The weak pass may read gate ``g`` from the next cycle on, once it has
+reserved a record FIFO entry for the gate's weak record. It reads the 16
+addresses of the gate in 16 consecutive frames, one read where
+``phase % FRAME == 1``. ``u_notch`` presents writes only where ``phase`` is
+even, so reads and writes never meet on a bank.
+
+Moment store
+------------
+
+``u_moment`` takes the strong result of each gate from ``u_centre`` and
+writes it to the moment bank of the segment's parity, four 32-bit words at
+address ``8g`` to ``8g + 3``: ``r0``, ``r1_re`` and ``r1_im`` (each
+sign- or zero-extended) and ``{11'b0, centre, tag}``. Writes happen only
+where ``phase`` is even and reads only where it is odd. The weak pass reads
+the four words of gate ``g`` back for the weak record.
+
+Record FIFO
+-----------
+
+``u_egress`` holds eight record entries. An entry is reserved before the
+reads of its gate are issued, and filled when the record completes. A
+reserved entry is filled within ``SLOT + 64`` cycles whatever the other pass
+and ``rec_ready`` do, so no reservation waits on another and the passes
+cannot deadlock.
+
+Unit ports
+----------
+
+All units take ``clk`` and ``rst_n`` (the synchronized core reset, active
+low, asynchronous assertion). Buses below are packed, element 0 in the low
+bits. ``INFO_W`` is a parameter carried through a unit unchanged.
+
+``pcd_whiten #(LANES, INFO_W)``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``in_valid``
+     - in
+     - 1
+     - Four words of one read, at most one every ``FRAME`` cycles
+   * - ``in_first``, ``in_last``
+     - in
+     - 1
+     - Read 0 and read 15 of a gate
+   * - ``in_words``
+     - in
+     - 256
+     - The read, bank order above
+   * - ``in_info``
+     - in
+     - INFO_W
+     - Held with ``in_first``
+   * - ``coef``
+     - in
+     - 192
+     - ``W[r][c]`` in bits ``12(4r+c)+11 : 12(4r+c)``
+   * - ``out_valid``
+     - out
+     - 1
+     - ``LANES`` whitened samples
+   * - ``out_first``, ``out_last``
+     - out
+     - 1
+     - First and last output cycle of the gate
+   * - ``out_pulse``
+     - out
+     - 5
+     - Pulse of the samples
+   * - ``out_sub``
+     - out
+     - 2
+     - Sub-gate of lane 0; lane ``k`` is ``out_sub + k``
+   * - ``out_samples``
+     - out
+     - 32 x LANES
+     - ``{Q, I}`` per lane
+   * - ``out_sat``
+     - out
+     - 1
+     - Any value of this cycle was clamped
+   * - ``out_info``
+     - out
+     - INFO_W
+     - The gate's ``in_info``, valid through the gate
+
+Output order is pulse-major, then sub-gate: eight samples per read in
+``8 / LANES`` valid cycles, which need not be consecutive. The first output
+of a read follows it within 12 cycles, and a new read can be taken every
+``FRAME`` cycles.
+
+``pcd_lag #(LANES, INFO_W)`` takes the whitening outputs (``in_`` in place of
+``out_``) and gives one result per gate, at most 8 cycles after the gate's
+last input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``out_valid``
+     - out
+     - 1
+     - One cycle per gate
+   * - ``out_r0``
+     - out
+     - 22
+     - ``R0 >> 17``
+   * - ``out_r1_re``, ``out_r1_im``
+     - out
+     - 22
+     - ``R1 >> 17``
+   * - ``out_sat``
+     - out
+     - 1
+     - OR of ``in_sat`` over the gate
+   * - ``out_info``
+     - out
+     - INFO_W
+     - The gate's ``in_info``
+
+``pcd_centre #(INFO_W)`` takes a lag result (``in_valid``, ``in_r0``,
+``in_r1_re``, ``in_r1_im``, ``in_sat``, ``in_info``) and gives it back with
+``out_centre`` (5 bits) a fixed number of cycles later, at most 4.
+
+``pcd_notch #(LANES)``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``phase``
+     - in
+     - log2(SLOT)
+     - Time base
+   * - ``sr_valid``, ``sr_first``, ``sr_last``
+     - in
+     - 1
+     - Strong read data valid, read 0, read 15
+   * - ``sr_words``
+     - in
+     - 256
+     - Strong read data
+   * - ``sr_gate``, ``sr_half``
+     - in
+     - 5, 1
+     - Gate and segment parity, held with ``sr_first``
+   * - ``scode``, ``wcode``
+     - in
+     - 192 each
+     - Code phase of pulse ``p`` in bits ``6p+5 : 6p``
+   * - ``centre_valid``, ``centre``
+     - in
+     - 1, 5
+     - Centre of the next gate, in gate order. For a gate slot that
+       starts at cycle ``T`` it arrives by ``T + SLOT + 32``.
+   * - ``nw_valid``
+     - out
+     - LANES
+     - Weak-cube write, one per port, only where ``phase`` is even
+   * - ``nw_bank``
+     - out
+     - 2 x LANES
+     - Bank within the half, ``{p[0], k}``
+   * - ``nw_addr``
+     - out
+     - 9 x LANES
+     - ``16g + p[4:1]``
+   * - ``nw_data``
+     - out
+     - 64 x LANES
+     - Word
+   * - ``nw_half``
+     - out
+     - 1
+     - Weak half of all writes of the cycle
+   * - ``gate_done``, ``gate_done_gate``, ``gate_done_half``
+     - out
+     - 1, 5, 1
+     - Last write of a gate presented
+
+``pcd_regs`` (``clk`` domain) and ``pcd_apb`` (``pclk`` domain) meet by a
+four-phase handshake. ``pcd_apb`` raises ``req`` with ``addr`` (12),
+``wdata`` (32) and ``write`` held in registers without reset, and keeps them
+until ``ack`` has been seen high and ``req`` has fallen. ``pcd_regs``
+synchronizes ``req``, acts on its rising edge (the edge detector resets to
+"seen high", so a request left high across a core reset is ignored), holds
+``rdata`` (32) and ``err`` in registers without reset, raises ``ack``, and
+drops it once ``req`` has fallen. ``pcd_apb`` synchronizes ``ack`` and the
+core reset level ``core_rst_n``; while the latter is low, it ends every
+access with ``apb_slverr`` and drops ``req``.
+
+``pcd_regs`` outputs: ``enable``, ``scode``, ``wcode`` (192 each),
+``swhite``, ``wwhite`` (192 each, ``coef`` layout), ``leak_a0``,
+``leak_a1`` (16 each). Inputs: ``busy``, ``entries`` (4), ``sat_inc``
+(2, samples clamped this cycle), ``frame_err`` (1), ``seg_done`` (1).

@@ -1,0 +1,219 @@
+Windhoek-PCD specification
+==========================
+
+Windhoek-PCD separates the two overlaid trips of a phase-coded,
+range-oversampled weather radar. The radar serves up to 48 receive beams per
+polarization. Every pulse carries a systematic phase code, so each range
+sample holds a strong first-trip echo and a weaker second-trip echo. The block
+takes one 32-gate segment of one beam at a time from the dwell buffer, stores
+it cohered to the strong-trip code, whitens it, sums the strong trip's lag-0
+and lag-1 products, notches the strong trip out of the Doppler spectrum,
+recoheres the rest to the weak-trip code, and sums the weak trip's lag
+products with the strong trip's leakage removed. It returns one 96-bit record
+per gate and trip.
+
+The block is one level, ``windhoek_pcd``, in IHP SG13G2, with a core clock of
+130 MHz at the slow corner (1.08 V, 125 C). ``interface.rst`` gives the ports,
+registers and arithmetic bit-exactly, and ``microarchitecture.rst`` the time
+base and the unit boundaries.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Function
+   * - ``pcd_ingress``
+     - ``u_ingress``
+     - Framing, cohere to the strong code with saturation, word assembly,
+       strong-cube writes, segment tag per strong half
+   * - ``pcd_cube``
+     - ``u_cube_strong``, ``u_cube_weak``
+     - Eight 512 x 64 SRAM banks each, bank registers, access slots
+   * - ``pcd_sched``
+     - ``u_sched``
+     - Time base, ownership of cube halves and moment banks, pass starts,
+       record FIFO reservations
+   * - ``pcd_whiten``
+     - ``u_whiten_strong``, ``u_whiten_weak``
+     - Programmed 4 x 4 transform across a pulse's sub-gates
+   * - ``pcd_lag``
+     - ``u_lag_strong``, ``u_lag_weak``
+     - Lag-0 and lag-1 sums per gate
+   * - ``pcd_centre``
+     - ``u_centre``
+     - Strong-trip velocity bin from the strong lag-1 sum
+   * - ``pcd_notch``
+     - ``u_notch``
+     - Forward transform over pulses, mask, inverse transform, recohere,
+       truncation in one output register, weak-cube writes
+   * - ``pcd_moment``
+     - ``u_moment``
+     - Two 256 x 32 SRAM banks holding the strong sums, centre and tag per
+       gate
+   * - ``pcd_egress``
+     - ``u_egress``
+     - Leakage subtraction, record formatting, eight-entry record FIFO
+   * - ``pcd_apb``, ``pcd_regs``
+     - ``u_apb``, ``u_regs``
+     - APB slave on ``pclk``; configuration and status on ``clk``
+
+Each cube has two halves of four banks, and a half holds exactly one segment
+(4,096 samples as 2,048 words). Three segments are live at full rate: segment
+``m+2`` in the ingress, ``m+1`` in the strong pass and ``m`` in the weak
+pass.
+
+1. The ingress coheres each sample and writes one word a cycle (at two lanes)
+   into the strong half it owns.
+2. When a strong half is full, the weak half and the moment bank of the
+   segment's parity are free, the strong pass reads it gate by gate, one
+   four-bank read per frame. Each read feeds both ``u_whiten_strong`` and
+   ``u_notch``, so the half is read once.
+3. ``u_lag_strong`` sums the gate. ``u_centre`` finds the notch centre, the
+   strong record is formatted at once, and the sums, centre and tag are
+   written to the moment bank.
+4. ``u_notch`` transforms each sub-gate's pulse series, keeps the 8 bins
+   opposite the centre, transforms back, recoheres to the weak code, truncates
+   to 16 bits and writes the weak half gate by gate.
+5. The weak pass reads each gate as soon as it is written, whitens it, sums
+   it, subtracts the leakage of the strong sums read back from the moment bank
+   and formats the weak record.
+
+The datapath handles ``LANES`` samples a cycle at every stage, so its size,
+the frame (``8 / LANES`` cycles) and the segment period (``4,096 / LANES``
+cycles) all follow ``LANES``.
+
+Throughput and latency
+----------------------
+
+A segment is 4,096 samples, so the ingress takes ``4,096 / LANES`` cycles for
+it, and the strong pass takes 32 gate slots of 16 frames, which is the same
+number. Neither may lose a cycle at a handover. The strong pass therefore
+hands its half back to the ingress during its last gate slot, timed so that
+the ingress's first writes land just after the pass's last read of the half.
+The next segment is then complete when the pass that follows begins. At two
+lanes this gives 2,048 cycles a segment, 15.75 us at 130 MHz. 48 beams of two
+polarizations and 32 gates per segment need one segment per 2,048 cycles with
+10% margin, which this meets exactly.
+
+The latency from a segment's last beat to its last record is about one
+period of strong pass, the notch pipeline (a little over two gate slots), the
+last gate's weak read (one gate slot) and the weak whitening, sums and record
+(about 40 cycles), so about 2,330 to 2,410 cycles at two lanes, within the
+4,300 that the chip's beam scheduler allows. The workload bench run measures
+both figures.
+
+Widths
+------
+
+The reference model (``model/``) runs every operation in floating and fixed
+point side by side. ``python3 model/widths.py`` prints the error each
+fixed-point step adds on the synthetic two-trip signal. The fixed widths are:
+16-bit samples in both cubes, 16-bit phasors and twiddles (units of 2^-14),
+12-bit whitening coefficients (units of 2^-10), 22-bit forward and 25-bit
+inverse transform values, which never wrap, and 22-bit sums in the records.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Registers
+   * - ``clk``
+     - 7.692 ns
+     - 40 ns
+     - Everything but the APB slave
+   * - ``pclk``
+     - 20 ns
+     - 40 ns
+     - ``u_apb`` and its synchronizers
+
+The two clocks are asynchronous. They meet only in the APB handshake: a
+request level from ``pclk`` to ``clk`` and an acknowledge level and the core
+reset state from ``clk`` to ``pclk``, each through a two-flop synchronizer,
+with address, data and read data held stable across the handshake. The
+configuration tables sit behind one clock gate that opens only in the cycle
+of a write to them.
+
+Both resets are asserted asynchronously and released by a two-flop
+synchronizer in their own domain. In test mode the synchronizers pass the
+port through, so the tester controls reset during scan. Minimum lengths and
+the effect of each reset are stated in ``interface.rst``.
+
+In ``shift`` mode both clocks run at 25 MHz with ``scan_en`` and
+``test_mode`` high. Sixteen chains are stitched by location after a first
+placement: chains 0 to 14 hold ``clk`` flops and chain 15 holds ``pclk``
+flops. No chain ends on the first stage of a synchronizer.
+
+SRAM timing
+-----------
+
+A read of a 512 x 64 bank takes 6.42 to 6.56 ns from the clock at the slow
+corner. Of the 7.692 ns period, 0.23 ns of uncertainty, a 5% derate on the
+access (0.33 ns) and 0.32 ns of scan-flop setup leave about 0.3 ns, so
+``A_DOUT`` goes straight into a capture flop in the channel with no logic
+between. The SRAM inputs need 0.94 to 1.05 ns of hold on ``A_DIN`` and 0.85
+ns on ``A_ADDR`` at the slow corner, against 0.34 to 0.41 ns at the fast one.
+SRAM clock pins therefore lead their bank registers by about 0.3 ns, which
+also helps the read path, and the rest of the hold is made up by wire and
+delay cells sized at the slow corner. SRAM clocks never lag their registers.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    west strip   strong column     middle strip     weak column     east strip
+   +-----------+---------------+----------------+---------------+--------------+
+   | ingress   | pair 3  R0    | APB, regs,     | pair 3  R0    | whiten_weak  |
+   |           | channel 3     | sched,         | channel 3     | lag_weak     |
+   | in_ pins  | pair 3  MX    | whiten_strong, | pair 3  MX    | egress       |
+   |           |  pairs 2, 1   | lag_strong,    |  pairs 2, 1   | rec_ pins    |
+   | clk       | pair 0  R0    | centre, notch, | pair 0  R0    |              |
+   |           | channel 0     | notch output,  | channel 0     |     +--------+
+   |           | pair 0  MX    | moment SRAMs   | pair 0  MX    |     |keep-out|
+   +-----------+---------------+----------------+---------------+-----+--------+
+
+The die is a 1.4:1 rectangle with a 400 x 300 um keep-out at its south-east
+corner for the chip's calibration fuse bank. The keep-out holds no cells,
+wires or straps. The SRAMs' pins are on Metal2 along one long edge, and the
+SRAMs block Metal1 to Metal4, so only Metal5 (east to west) crosses them. A
+column of SRAMs therefore stops all north-south routing, and each channel
+connects only at its east and west mouths.
+
+Each column holds four facing pairs. Pair ``k`` holds bank ``k`` of half 0
+(lower, mirrored so its pins face up) and bank ``k`` of half 1 (upper, pins
+facing down), so every channel carries one write stream and one read stream
+in every period. The channel between a pair is 80 to 110 um high, against the
+40 um required in front of each pin edge. Bank registers sit in the channel.
+Write data enters at the west mouth and read data leaves at the east mouth.
+
+Pins stand only on edges of logic strips: ``in_``, ``clk`` and ``rst_n`` on
+the west edge, ``apb_``, ``pclk`` and ``presetn`` on the north edge of the
+middle strip, ``rec_`` on the east edge above the keep-out, and the scan
+ports on the south edge of the west and middle strips. The clock root is near
+the middle strip's centre, fed from ``clk`` on the west edge.
+
+The power grid has Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal
+straps that stop at the keep-out, and Metal5 straps over each SRAM crossing
+its Metal4 supply pins. The TopMetal2 straps are the block's supply pins.
+Signals use Metal1 to Metal5.
+
+Revision B
+----------
+
+Revision A truncates the recohered I and Q in one place, the notch output
+word register at the weak column's west mouths. Revision B rounds half to
+even with saturation there when ``CTRL.round`` is set; that bit resets to 0,
+which keeps truncation. The bit is one new flop in ``u_regs``, placed beside
+the output register on an existing clock leaf and scan chain, so the layout
+keeps spare room, a leaf buffer with spare fanout and a scan chain next to
+that register. The change is a script on the routed revision A database that
+adds or moves at most 400 cells and keeps the SRAMs, pins and clock tree.
