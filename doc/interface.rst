@@ -174,14 +174,16 @@ lanes, beat ``b`` carries samples ``2b`` (lane 0) and ``2b+1`` (lane 1), so a
 segment is 2,048 beats. At one lane a segment is 4,096 beats.
 
 The beat that has ``in_first`` high is beat 0 of a new segment. Its tag
-``in_tag`` is returned in every record of that segment. The other beats must
+``in_tag`` is returned in every record of that segment. The block does not
+interpret the tag. The other beats must
 have ``in_first`` low. Framing faults are handled as follows:
 
 - ``in_first`` high before the current segment is complete (early): the
   partial segment is dropped and the beat starts a new segment. ``FRAMEERR``
   counts one.
 - ``in_first`` low on the first beat of a segment (late or missing): the beat
-  is accepted and dropped. ``FRAMEERR`` counts one for each such beat.
+  is accepted and dropped. ``FRAMEERR`` counts one for each such beat, so a
+  dropped sample pair counts once at two lanes and twice at one lane.
 
 A dropped partial segment produces no records. Complete segments are never
 affected by a framing fault of a later one.
@@ -258,7 +260,8 @@ Registers
 All registers are 32 bits wide and live in the ``clk`` domain. Unused bits
 read 0 and ignore writes. An access to an address not listed ends with
 ``apb_slverr`` and no effect, as does a write to a read-only register.
-Reads have no side effects.
+Reads have no side effects. ``SATCNT`` and ``FRAMEERR`` accept writes,
+which clear them, so a write to them is not an error.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +287,8 @@ Reads have no side effects.
      - ``SATCNT``
      - RO, write clears
      - 0
-     - bits 15:0: cohere saturations (samples), stops at 0xFFFF
+     - bits 15:0: cohere saturations (samples written to the strong cube,
+       a partial segment's included), stops at 0xFFFF
    * - 0x00C
      - ``FRAMEERR``
      - RO, write clears
@@ -306,8 +310,8 @@ Reads have no side effects.
      - ``SCODE[p]``
      - RW
      - 0
-     - bits 5:0: strong-trip code phase of pulse ``p`` (0 to 31), units of
-       2 pi / 64
+     - bits 5:0: strong-trip code phase of pulse ``p``, units of 2 pi / 64
+       (``p`` is 0 to 31)
    * - 0x180 + 4p
      - ``WCODE[p]``
      - RW
