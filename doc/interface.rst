@@ -261,7 +261,9 @@ All registers are 32 bits wide and live in the ``clk`` domain. Unused bits
 read 0 and ignore writes. An access to an address not listed ends with
 ``apb_slverr`` and no effect, as does a write to a read-only register.
 Reads have no side effects. ``SATCNT`` and ``FRAMEERR`` accept writes,
-which clear them, so a write to them is not an error.
+which clear them, so a write to them is not an error. Events of the cycle in
+which the clearing write lands are kept, so the counter then holds their
+number.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,233 @@
+// Configuration and status registers
+
+module pcd_regs (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         req,
+  input  logic [11:0]  addr,
+  input  logic [31:0]  wdata,
+  input  logic         write,
+  output logic         ack,
+  output logic [31:0]  rdata,
+  output logic         err,
+
+  output logic         enable,
+  output logic [191:0] scode,
+  output logic [191:0] wcode,
+  output logic [191:0] swhite,
+  output logic [191:0] wwhite,
+  output logic [15:0]  leak_a0,
+  output logic [15:0]  leak_a1,
+
+  input  logic         busy,
+  input  logic [3:0]   entries,
+  input  logic [1:0]   sat_inc,
+  input  logic         frame_err,
+  input  logic         seg_done
+);
+
+  logic        req_sync;
+  logic        req_seen;
+  logic        start;
+  logic        store;
+  logic        hit_ctrl;
+  logic        hit_status;
+  logic        hit_satcnt;
+  logic        hit_frameerr;
+  logic        hit_segcnt;
+  logic        hit_leak;
+  logic        hit_scode;
+  logic        hit_wcode;
+  logic        hit_swhite;
+  logic        hit_wwhite;
+  logic        hit_table;
+  logic        mapped;
+  logic        read_only;
+  logic [4:0]  code_index;
+  logic [3:0]  white_index;
+  logic        table_clk;
+  logic [5:0]  scode_table [32];
+  logic [5:0]  wcode_table [32];
+  logic [11:0] swhite_table [16];
+  logic [11:0] wwhite_table [16];
+  logic [15:0] satcnt;
+  logic [15:0] frameerr;
+  logic [15:0] segcnt;
+  logic [16:0] satcnt_sum;
+  logic [16:0] frameerr_sum;
+  logic [31:0] read_value;
+  logic        unused_byte;
+
+  // Bring in the request. A request still high from before a core reset
+  // must not count as new, so both stages and the edge detector reset high.
+  pcd_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_seen <= 1'b1;
+    end else begin
+      req_seen <= req_sync;
+    end
+  end
+
+  assign start = req_sync && !req_seen;
+  assign store = start && write;
+
+  // Byte select bits are ignored.
+  assign unused_byte = ^addr[1:0];
+
+  // Decode the word address
+  assign hit_ctrl = (addr[11:2] == 10'h000);
+  assign hit_status = (addr[11:2] == 10'h001);
+  assign hit_satcnt = (addr[11:2] == 10'h002);
+  assign hit_frameerr = (addr[11:2] == 10'h003);
+  assign hit_segcnt = (addr[11:2] == 10'h004);
+  assign hit_leak = (addr[11:2] == 10'h005);
+  assign hit_scode = (addr[11:7] == 5'h02);
+  assign hit_wcode = (addr[11:7] == 5'h03);
+  assign hit_swhite = (addr[11:6] == 6'h08);
+  assign hit_wwhite = (addr[11:6] == 6'h09);
+  assign code_index = addr[6:2];
+  assign white_index = addr[5:2];
+
+  assign hit_table = hit_leak || hit_scode || hit_wcode || hit_swhite || hit_wwhite;
+  assign mapped = hit_ctrl || hit_status || hit_satcnt || hit_frameerr || hit_segcnt || hit_table;
+  assign read_only = hit_status || hit_segcnt;
+
+  // Clock the tables only for a write to them, and in reset. A simulator
+  // applies an asynchronous reset on its falling edge only, so tables whose
+  // reset is low from time zero would stay unset without a clock edge.
+  pcd_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      ((store && hit_table) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  // Write the tables; the gated clock ticks only in a table write
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leak_a0 <= '0;
+      leak_a1 <= '0;
+      for (int entry = 0; entry < 32; entry++) begin
+        scode_table[entry] <= '0;
+        wcode_table[entry] <= '0;
+      end
+      for (int entry = 0; entry < 16; entry++) begin
+        swhite_table[entry] <= (entry % 5 == 0) ? 12'd1024 : 12'd0;
+        wwhite_table[entry] <= (entry % 5 == 0) ? 12'd1024 : 12'd0;
+      end
+    end else begin
+      if (hit_leak) begin
+        leak_a0 <= wdata[15:0];
+        leak_a1 <= wdata[31:16];
+      end
+      if (hit_scode) begin
+        scode_table[code_index] <= wdata[5:0];
+      end
+      if (hit_wcode) begin
+        wcode_table[code_index] <= wdata[5:0];
+      end
+      if (hit_swhite) begin
+        swhite_table[white_index] <= wdata[11:0];
+      end
+      if (hit_wwhite) begin
+        wwhite_table[white_index] <= wdata[11:0];
+      end
+    end
+  end
+
+  // Pack the tables for the datapath
+  for (genvar entry = 0; entry < 32; entry++) begin : g_code
+    assign scode[6*entry +: 6] = scode_table[entry];
+    assign wcode[6*entry +: 6] = wcode_table[entry];
+  end
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_white
+    assign swhite[12*entry +: 12] = swhite_table[entry];
+    assign wwhite[12*entry +: 12] = wwhite_table[entry];
+  end
+
+  // Count events; a clearing write keeps the events of its own cycle
+  assign satcnt_sum = 17'(store && hit_satcnt ? 16'd0 : satcnt) + 17'(sat_inc);
+  assign frameerr_sum = 17'(store && hit_frameerr ? 16'd0 : frameerr) + 17'(frame_err);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      satcnt <= '0;
+      frameerr <= '0;
+      segcnt <= '0;
+    end else begin
+      if (store && hit_ctrl) begin
+        enable <= wdata[0];
+      end
+      satcnt <= satcnt_sum[16] ? 16'hFFFF : satcnt_sum[15:0];
+      frameerr <= frameerr_sum[16] ? 16'hFFFF : frameerr_sum[15:0];
+      segcnt <= segcnt + 16'(seg_done);
+    end
+  end
+
+  // Select the read value
+  always_comb begin
+    read_value = '0;
+    if (hit_ctrl) begin
+      read_value[0] = enable;
+    end
+    if (hit_status) begin
+      read_value[7:4] = entries;
+      read_value[0] = busy;
+    end
+    if (hit_satcnt) begin
+      read_value[15:0] = satcnt;
+    end
+    if (hit_frameerr) begin
+      read_value[15:0] = frameerr;
+    end
+    if (hit_segcnt) begin
+      read_value[15:0] = segcnt;
+    end
+    if (hit_leak) begin
+      read_value = {leak_a1, leak_a0};
+    end
+    if (hit_scode) begin
+      read_value[5:0] = scode_table[code_index];
+    end
+    if (hit_wcode) begin
+      read_value[5:0] = wcode_table[code_index];
+    end
+    if (hit_swhite) begin
+      read_value[11:0] = swhite_table[white_index];
+    end
+    if (hit_wwhite) begin
+      read_value[11:0] = wwhite_table[white_index];
+    end
+  end
+
+  // Answer the request; the answer holds no reset, like the request fields
+  always_ff @(posedge clk) begin
+    if (start) begin
+      rdata <= read_value;
+      err <= !mapped || (write && read_only);
+    end
+  end
+
+  // Acknowledge until the request falls
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack <= 1'b0;
+    end else begin
+      ack <= start || (ack && req_sync);
+    end
+  end
+
+endmodule
