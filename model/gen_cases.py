@@ -173,7 +173,8 @@ def write_case(name, config, lines, tags, extra_revision_b=False, note=''):
     write_hex(os.path.join(folder, 'expect_strong.hex'), strong, 24)
     write_hex(os.path.join(folder, 'expect_weak.hex'), weak, 24)
     write_hex(os.path.join(folder, 'counts.hex'),
-              [totals['segments'], totals['satcnt'], totals['frame_errors']], 4)
+              [totals['segments'], totals['satcnt'], totals['frame_errors'],
+               one_lane['frame_errors']], 4)
 
     report = '%-10s %d segments, %d lines, SATCNT %d, FRAMEERR %d (one lane %d)' % (
         name, totals['segments'], len(lines), totals['satcnt'], totals['frame_errors'],

@@ -190,7 +190,7 @@ def read_hex(path):
 def check_cases():
     # Committed cases agree with the model
     import gen_cases
-    names = sorted(os.listdir(CASES))
+    names = sorted(name for name in os.listdir(CASES) if os.path.exists(os.path.join(CASES, name, "input.hex")))
     assert names, 'no cases'
     for name in names:
         folder = os.path.join(CASES, name)
@@ -205,10 +205,12 @@ def check_cases():
         lines = [(entry >> 32, entry & 0xFFFFFFFF) for entry in read_hex(os.path.join(folder, 'input.hex'))]
         tags = read_hex(os.path.join(folder, 'tags.hex'))
         strong, weak, totals = model.run_stream(gen_cases.lines_to_samples(lines), tags, config)
+        _, _, one_lane = model.run_stream(gen_cases.lines_to_samples(lines), tags, config, lanes=1)
         assert strong == read_hex(os.path.join(folder, 'expect_strong.hex'))
         assert weak == read_hex(os.path.join(folder, 'expect_weak.hex'))
         counts = read_hex(os.path.join(folder, 'counts.hex'))
-        assert counts == [totals['segments'], totals['satcnt'], totals['frame_errors']]
+        assert counts == [totals['segments'], totals['satcnt'], totals['frame_errors'],
+                          one_lane['frame_errors']]
         if os.path.exists(os.path.join(folder, 'expect_weak_revb.hex')):
             _, weak_b, _ = model.run_stream(gen_cases.lines_to_samples(lines), tags, config.revision_b())
             assert weak_b == read_hex(os.path.join(folder, 'expect_weak_revb.hex'))
