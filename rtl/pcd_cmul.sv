@@ -12,7 +12,8 @@ module pcd_cmul #(
   input  logic signed [DATA_W-1:0] in_im,
 
   // The coefficient (wr, wi) comes as wr, wr + wi and wi - wr, from registers
-  // loaded in the same cycle as in_re and in_im, so one cycle after the data.
+  // loaded by the clock edge that takes in_re and in_im. The result appears
+  // three cycles after the data, four with SPLIT.
   input  logic signed [COEF_W-1:0] coef_cosine,
   input  logic signed [COEF_W-1:0] coef_sum,
   input  logic signed [COEF_W-1:0] coef_difference,

@@ -4,7 +4,10 @@ module pcd_notch #(
   parameter int LANES = 2
 ) (
   input  logic                         clk,
+  // The assertions sample the reset too, which lint takes for a synchronous use
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                         rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [$clog2(128/LANES)-1:0] phase,
 
   input  logic                         sr_valid,
@@ -432,5 +435,11 @@ module pcd_notch #(
       gate_done_half <= word_half;
     end
   end
+
+  // Hold the time base and the centre order to the unit's contract
+  assert property (@(posedge clk) disable iff (!rst_n) !sr_valid | (serial_index == FRAME_W'(0)))
+    else $error("pcd_notch: read data off its phase");
+  assert property (@(posedge clk) disable iff (!rst_n) !centre_valid | push)
+    else $error("pcd_notch: centre queue full");
 
 endmodule

@@ -58,7 +58,7 @@ module pcd_notch_stream #(
   logic signed [23:0] inverse4_re;
   logic signed [23:0] inverse4_im;
 
-  // Forward stage 0, span 16 pulses
+  // Transform forward over pulses 16 apart
   pcd_notch_butterfly #(
     .SPAN  (16 * SUB),
     .IN_W  (16),
@@ -86,7 +86,7 @@ module pcd_notch_stream #(
     .out_im          (twiddle0_im)
   );
 
-  // Forward stage 1, span 8 pulses
+  // Transform forward over pulses 8 apart
   pcd_notch_butterfly #(
     .SPAN  (8 * SUB),
     .IN_W  (18),
@@ -114,7 +114,7 @@ module pcd_notch_stream #(
     .out_im          (twiddle1_im)
   );
 
-  // Forward stage 2, span 4 pulses
+  // Transform forward over pulses 4 apart
   pcd_notch_butterfly #(
     .SPAN  (4 * SUB),
     .IN_W  (19),
@@ -141,7 +141,8 @@ module pcd_notch_stream #(
     .out_im (twiddle2_im)
   );
 
-  // Forward stages 3 and 4, mask and inverse stages 0 and 1 as one kept bin
+  // Keep one bin of each group of four. This stands for forward stages 3 and 4,
+  // the mask and inverse stages 0 and 1, whose twiddles are all 1 or -j.
   pcd_notch_kernel #(
     .SPAN  (SUB),
     .IN_W  (20),
@@ -158,7 +159,7 @@ module pcd_notch_stream #(
     .out_im     (bin_im)
   );
 
-  // Inverse stage 2, span 4 pulses
+  // Transform back over pulses 4 apart
   pcd_notch_octant #(
     .CONJUGATE (1'b0),
     .IN_W      (22),
@@ -185,7 +186,7 @@ module pcd_notch_stream #(
     .out_im (inverse2_im)
   );
 
-  // Inverse stage 3, span 8 pulses
+  // Transform back over pulses 8 apart
   pcd_cmul #(
     .DATA_W (23),
     .OUT_W  (23),
@@ -214,7 +215,7 @@ module pcd_notch_stream #(
     .out_im (inverse3_im)
   );
 
-  // Inverse stage 4, span 16 pulses
+  // Transform back over pulses 16 apart
   pcd_cmul #(
     .DATA_W (23),
     .OUT_W  (23),
