@@ -1,7 +1,7 @@
 // Phase-code overlay separator
 
 module windhoek_pcd #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                clk,
   input  logic                rst_n,
