@@ -1,0 +1,16 @@
+# Tools that run the steps, and their command lines
+
+# Synthesis: the script takes the build folder, LANES and the thread count
+SYNTH = gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Reference for the equivalence check, written from the RTL
+SYNTH_REFERENCE = $(SYNTH) ref --top $(TOP) --names verilog
+
+# Place and route, with OpenROAD's Tcl
+PNR = laypnr
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+
+# Equivalence of a netlist with the RTL
+EQUIV = eqcheck
+EQUIV_RUN = $(EQUIV) --config
