@@ -1,0 +1,125 @@
+# Windhoek-PCD build
+
+TOP ?= windhoek_pcd
+LANES ?= 1
+THREADS ?= 8
+BUILD ?= build/$(TOP)
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+include tools/tools.mk
+
+FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD)
+RTL_FILES = $(if $(wildcard rtl/files.f),$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' rtl/files.f | grep -v -e '^[+-]' -e '^[[:space:]]*$$'))
+BLOCK_SETUP = flow/$(TOP)/setup.tcl flow/lib/common.tcl constraints/$(TOP)_func.sdc
+
+.PHONY: all synth units floorplan pdn place cts route picture early check check-test eqcheck clean FORCE
+all: place
+
+# A stage runs again only when the content of its inputs changes: each .sum file is
+# rewritten only when the checksum of its inputs differs from the one it holds.
+define content_sum
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+$(BUILD)/sums/synth.sum: rtl/files.f $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/$(TOP)_func.sdc FORCE
+	$(call content_sum,LANES=$(LANES))
+$(BUILD)/1_synth.v: $(BUILD)/sums/synth.sum
+	@mkdir -p $(BUILD)/logs
+	$(SYNTH_RUN) $(BUILD) $(LANES) $(THREADS) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(BUILD)/logs/1_synth.log || true
+
+# Cells and area by unit
+units: $(BUILD)/1_synth.v
+	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/units.log flow/lib/units.tcl > /dev/null
+
+# Floorplan, scan flops and pins
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/sums/floorplan.sum: $(BUILD)/1_synth.v $(BLOCK_SETUP) flow/lib/floorplan.tcl flow/$(TOP)/floorplan.tcl \
+		flow/$(TOP)/scan.tcl flow/$(TOP)/pins.tcl FORCE
+	$(call content_sum,)
+$(BUILD)/2_floorplan.odb: $(BUILD)/sums/floorplan.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/2_floorplan.log flow/lib/floorplan.tcl > /dev/null
+
+# Power grid
+pdn: $(BUILD)/3_pdn.odb
+$(BUILD)/sums/pdn.sum: $(BUILD)/2_floorplan.odb $(BLOCK_SETUP) flow/lib/pdn.tcl flow/$(TOP)/pdn.tcl FORCE
+	$(call content_sum,)
+$(BUILD)/3_pdn.odb: $(BUILD)/sums/pdn.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/3_pdn.log flow/lib/pdn.tcl > /dev/null
+
+# Placement with scan stitching
+place: $(BUILD)/4_place.odb
+$(BUILD)/sums/place.sum: $(BUILD)/3_pdn.odb $(BLOCK_SETUP) flow/lib/place.tcl flow/$(TOP)/place.tcl flow/$(TOP)/sram.tcl \
+		flow/$(TOP)/scan.tcl FORCE
+	$(call content_sum,)
+$(BUILD)/4_place.odb: $(BUILD)/sums/place.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/4_place.log flow/lib/place.tcl > /dev/null
+
+# Clock tree
+cts: $(BUILD)/5_cts.odb
+$(BUILD)/sums/cts.sum: $(BUILD)/4_place.odb $(BLOCK_SETUP) flow/lib/cts.tcl flow/$(TOP)/cts.tcl flow/$(TOP)/sram.tcl FORCE
+	$(call content_sum,)
+$(BUILD)/5_cts.odb: $(BUILD)/sums/cts.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/5_cts.log flow/lib/cts.tcl > /dev/null
+
+# Routing
+route: $(BUILD)/6_route.odb
+$(BUILD)/sums/route.sum: $(BUILD)/5_cts.odb $(BLOCK_SETUP) flow/lib/route.tcl flow/$(TOP)/route.tcl flow/$(TOP)/sram.tcl FORCE
+	$(call content_sum,)
+$(BUILD)/6_route.odb: $(BUILD)/sums/route.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/6_route.log flow/lib/route.tcl > /dev/null
+
+# Placed picture, drawn by OpenROAD from the DEF
+picture: doc/placed.png
+$(BUILD)/sums/picture.sum: $(BUILD)/4_place.def flow/lib/picture.tcl FORCE
+	$(call content_sum,)
+doc/placed.png: $(BUILD)/sums/picture.sum
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_BLOCK=flow/$(TOP) PICTURE_DEF=$(BUILD)/4_place.def \
+		PICTURE_FILE=$(abspath $@) openroad -exit -no_init -no_splash -threads $(THREADS) flow/lib/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# Floorplan targets held on the floorplan and on the placed design
+CHECK_RUN = FLOW_BLOCK=flow/$(TOP) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+check: $(BUILD)/2_floorplan.def $(BUILD)/4_place.def
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def CHECK_REPORT=$(BUILD)/reports/check_floorplan.txt $(CHECK_RUN)
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD)/4_place.def CHECK_REPORT=$(BUILD)/reports/check_place.txt $(CHECK_RUN)
+
+# The check must fail on a floorplan that breaks its targets
+check-test:
+	@mkdir -p $(BUILD)/reports
+	@if CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_bad/floorplan_bad.def \
+		CHECK_REPORT=$(BUILD)/reports/check_bad.txt $(CHECK_RUN) > $(BUILD)/reports/check_bad.log 2>&1; then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -q "FAIL 2 SRAMs in R0 or MX only" $(BUILD)/reports/check_bad.txt
+	@grep -q "FAIL no cell in the keep-out" $(BUILD)/reports/check_bad.txt
+	@grep -q "FAIL channel in front" $(BUILD)/reports/check_bad.txt
+	@echo "check_floorplan fails on the bad floorplan, as it must"
+
+# Constraints and taps on the placed design, in every mode
+early: $(BUILD)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/4_place.def --out $(BUILD)/early
+
+# Equivalence of the synthesized netlist with the RTL
+# The checker runs in the real folder, with its inputs one folder below.
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS = $(foreach sram,512x64 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
+eqcheck: $(BUILD)/1_synth.v
+	@mkdir -p $(BUILD)/equiv/in
+	$(SYNTH_REFERENCE) -G LANES=$(LANES) -f rtl/files.f $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
+		-o $(BUILD)/equiv/in/reference.v > $(BUILD)/logs/reference.log 2>&1
+	cp $(BUILD)/1_synth.v $(BUILD)/equiv/in/netlist.v
+	cp $(CELL_LIB) $(BUILD)/equiv/in/cells.lib
+	cp $(SRAM_LIBS) $(BUILD)/equiv/in/
+	rm -rf $(BUILD)/equiv/in/stages && cp -r $(BUILD)/stages $(BUILD)/equiv/in/stages
+	sed -e 's:@THREADS@:$(THREADS):' tools/equiv.yaml > $(BUILD)/equiv/job.yaml
+	cd $$(realpath $(BUILD)/equiv) && $(EQUIV_RUN) job.yaml > ../logs/equiv.log 2>&1; \
+		status=$$?; echo "equivalence exit $$status" | tee -a ../logs/equiv.log; exit $$status
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

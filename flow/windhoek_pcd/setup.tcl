@@ -1,0 +1,97 @@
+# Windhoek-PCD block settings
+
+# Design
+set top_module windhoek_pcd
+set func_sdc constraints/windhoek_pcd_func.sdc
+set shift_sdc constraints/windhoek_pcd_shift.sdc
+
+# Kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# Sign-off reads the platform's LEFs, so the layout is made with them; the kit gives the SRAMs that the platform lacks
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set macro_lefs {}
+foreach master $sram_masters {
+    if {[file exists $platform_dir/lef/$master.lef]} {
+        lappend macro_lefs $platform_dir/lef/$master.lef
+    } else {
+        lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
+    }
+}
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Cells kept out of placement and repair
+# Clock gates come only from the RTL wrapper, scan flops only from the swap, and delay cells only from hold repair.
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Layers
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Floorplan targets
+set aspect_ratio 1.4
+set start_utilization 0.62
+set strip_density_limit 0.65
+set die_margin 10.0
+set keepout_width 400.0
+set keepout_height 300.0
+# Routing corridor between the weak column's east mouths and the keep-out
+set keepout_corridor 60.0
+set channel_min 80.0
+set channel_max 110.0
+set sram_halo 3.0
+# The west strip keeps room for the input ports' buffers and the clock entry
+set west_least_width 60.0
+
+# Units of each strip; the cubes' bank registers go to the channels
+set west_units {u_ingress}
+set middle_units {u_sched u_whiten_strong u_lag_strong u_centre u_notch u_moment u_apb u_regs}
+set east_units {u_whiten_weak u_lag_weak u_egress}
+set channel_units {u_cube_strong u_cube_weak}
+
+# Ports by edge
+set west_ports {in_* clk rst_n}
+set north_ports {apb_* pclk presetn}
+set east_ports {rec_*}
+set south_ports {scan_*  test_mode}
+
+# Scan
+set scan_chains 16
+set scan_pclk_chain 15
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Placement and timing
+# Fence the west and east strips to their units
+set strip_fences 1
+set place_density 0.70
+set hold_margin 0.1
+set setup_margin 0.0
+
+# Clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set cts_max_skew 0.15
+# Tree levels by which an SRAM clock pin leads its bank registers
+set sram_clock_lead_levels 2

@@ -1,0 +1,90 @@
+Synthesis at one and two lanes
+==============================
+
+The first synthesis of the complete RTL was run at ``LANES`` = 2 and at
+``LANES`` = 1, at the slow corner with registers kept and of the same polarity.
+The figures below are from the RTL as it stood when both were run again with
+cells named by unit. Logic cells leave out buffers and tie cells; area is
+standard-cell area without the 2.50 mm2 of SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LANES = 2
+     - LANES = 1
+   * - Cells (with 18 SRAMs)
+     - 161,849
+     - 99,952
+   * - Logic cells
+     - 157,260
+     - 96,395
+   * - Registers
+     - 22,665
+     - 19,924
+   * - Standard-cell area
+     - 2.461 mm2
+     - 1.744 mm2
+   * - Synthesis estimate of setup
+     - missed by 0.06 ns
+     - met by 0.10 ns
+
+By unit (logic cells, area in um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LANES = 2
+     - LANES = 1
+   * - ``u_notch``
+     - 75,662 / 1,348,899
+     - 44,642 / 946,516
+   * - ``u_whiten_strong``, ``u_whiten_weak``
+     - 15,816 + 15,287 / 351,500
+     - 8,758 + 8,605 / 210,006
+   * - ``u_lag_strong``, ``u_lag_weak``
+     - 11,542 + 11,692 / 270,594
+     - 6,395 + 6,251 / 159,177
+   * - ``u_ingress``
+     - 9,121 / 117,412
+     - 5,012 / 67,679
+   * - ``u_egress``
+     - 6,537 / 101,773
+     - 6,524 / 102,064
+   * - ``u_regs``
+     - 3,747 / 70,832
+     - 3,713 / 70,241
+   * - ``u_cube_strong``, ``u_cube_weak``
+     - 1,190 + 2,584 / 128,052
+     - 1,192 + 1,191 / 115,064
+   * - ``u_centre``
+     - 2,514 / 41,435
+     - 2,532 / 41,352
+   * - ``u_moment``, ``u_apb``, ``u_sched``, the rest
+     - 1,568 / 30,745
+     - 1,580 / 31,674
+
+The planned size is about 110,000 cells. One lane (96,395 logic cells) lies
+13,600 below it, two lanes (157,260) lie 47,300 above it and above the
+150,000 cells that sign-off fits at 130 nm. By the rule of the design review
+``LANES`` goes to the value nearer 110,000, which is 1. The notch path is half
+of the cells at either width.
+
+Equivalence
+-----------
+
+The ``LANES`` = 2 netlist of the first run was proved equal to the RTL
+(exit 0, mode replace, both resets named, ``scan_en`` and ``test_mode`` held
+at 0). The first try without the resets ended with no answer (exit 2). The
+RTL's record memory in the egress is read past its end (synthesis warning
+SV-276), so the proof takes the RTL's x as don't care. The later netlists were
+not proved again.
+
+Open points for the RTL
+-----------------------
+
+- Synthesis warns (MAP-008) that a choice ahead of a clear or a synchronizer's
+  first register is built of gates: the ``test_mode`` multiplexer of the reset
+  synchronizer, which can glitch when its select and an input change together.
+- ``pcd_egress`` reads ``memory`` past its last entry (SV-276).
