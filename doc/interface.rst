@@ -237,8 +237,8 @@ Each gate of each complete segment gives two records, one per trip.
 
 Records of one trip leave in gate order, and segments leave in input order.
 The strong record of a gate leaves before the weak record of that gate. The
-two trips are otherwise interleaved in the order their records complete; when
-both complete in the same cycle the strong record goes first. A testbench
+two trips are otherwise interleaved in the order their records complete, and
+records of the two trips never complete in the same cycle. A testbench
 must therefore check each trip's sequence separately, and check only the
 order rules above between trips.
 

@@ -70,11 +70,9 @@ module pcd_egress (
   logic               pop;
   logic               load;
   logic               from_memory;
-  logic [95:0]        first_record;
+  logic [95:0]        new_record;
   logic [95:0]        head_record;
-  logic               push_first;
-  logic               push_second;
-  logic [2:0]         second_pointer;
+  logic               push;
 
   // Multiply a strong sum by its leakage fraction, coefficient bytes apart
   always_ff @(posedge clk) begin
@@ -143,24 +141,18 @@ module pcd_egress (
 
   assign can_reserve = {entries <= 4'd6, entries <= 4'd7};
 
-  // Queue completed records, strong first
+  // Queue completed records
   assign pop = rec_valid & rec_ready;
   assign load = ~rec_valid | rec_ready;
   assign from_memory = (stored != 3'd0);
-  assign first_record = strong_valid ? strong_record : weak_record;
-  assign push_first = (strong_valid | weak_valid) & (~load | from_memory);
-  assign push_second = strong_valid & weak_valid;
-  assign second_pointer = push_first ? ((write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 1'b1)
-                                     : write_pointer;
+  assign new_record = strong_valid ? strong_record : weak_record;
+  assign push = (strong_valid | weak_valid) & (~load | from_memory);
 
   // Select entries by comparison, since pointers stop at DEPTH - 1
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (push_first & (write_pointer == 3'(entry))) begin
-        memory[entry] <= first_record;
-      end
-      if (push_second & (second_pointer == 3'(entry))) begin
-        memory[entry] <= weak_record;
+      if (push & (write_pointer == 3'(entry))) begin
+        memory[entry] <= new_record;
       end
     end
   end
@@ -176,7 +168,7 @@ module pcd_egress (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      rec_data <= from_memory ? head_record : first_record;
+      rec_data <= from_memory ? head_record : new_record;
     end
   end
 
@@ -190,15 +182,13 @@ module pcd_egress (
       if (load) begin
         rec_valid <= from_memory | strong_valid | weak_valid;
       end
-      if (push_second) begin
-        write_pointer <= (second_pointer == 3'(DEPTH - 1)) ? 3'd0 : second_pointer + 1'b1;
-      end else if (push_first) begin
-        write_pointer <= second_pointer;
+      if (push) begin
+        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 1'b1;
       end
       if (load & from_memory) begin
         read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 1'b1;
       end
-      stored <= stored + {2'b00, push_first} + {2'b00, push_second} - {2'b00, load & from_memory};
+      stored <= stored + {2'b00, push} - {2'b00, load & from_memory};
     end
   end
 
@@ -210,6 +200,11 @@ module pcd_egress (
       seg_done <= weak_valid & (weak_gate == 5'd31);
     end
   end
+
+  // Strong results complete where phase % FRAME is 3 and weak ones where it is 1,
+  // so the two trips never complete in one cycle and one queue write a cycle serves.
+  assert property (@(posedge clk) disable iff (!rst_n) !(strong_valid & weak_valid))
+    else $error("pcd_egress: strong and weak records completed in one cycle");
 
   // Keep reservations within the eight entries
   assert property (@(posedge clk) disable iff (!rst_n) entries <= 4'd8)
