@@ -71,7 +71,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/pcd_model.py",
@@ -81,8 +82,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "flow/windhoek_pcd/setup.tcl",
+    "sdc": [
+      "constraints/windhoek_pcd_func.sdc"
+    ]
   },
   "goal": null,
   "lineage": {
