@@ -165,6 +165,41 @@ SRAM clock pins therefore lead their bank registers by about 0.3 ns, which
 also helps the read path, and the rest of the hold is made up by wire and
 delay cells sized at the slow corner. SRAM clocks never lag their registers.
 
+Size and outline
+----------------
+
+The first synthesis of the complete RTL (run ``synth_l1`` and ``synth_l2``,
+``runs/synth_lanes.rst``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LANES = 2
+     - LANES = 1
+   * - Cells, SRAMs included
+     - 161,849
+     - 99,952
+   * - Registers
+     - 22,665
+     - 19,924
+   * - Standard-cell area
+     - 2.461 mm2
+     - 1.744 mm2
+
+Two lanes lie above the 150,000 cells that sign-off fits at 130 nm, and one
+lane lies nearer the planned 110,000, so ``LANES`` is 1 and the segment period
+is 4,096 cycles. The notch path is about half of the cells at either width.
+
+The outline follows from 62% starting utilization of the area left by the
+SRAMs and the keep-out, at 1.4:1::
+
+    core area = 1.744 / 0.62 + 2.501 (SRAMs) + 0.120 (keep-out) = 5.43 mm2
+    die       = 2,896.3 x 2,071.4 um = 6.00 mm2, core 10 um inside it
+
+The floorplan stage computes this from the synthesized netlist, so the
+outline follows the netlist until it is frozen.
+
 Floorplan
 ---------
 
