@@ -38,6 +38,11 @@ module pcd_whiten #(
   logic [127:0]        pulse_next;
   logic [INFO_W-1:0]   gate_info;
   logic [1:0]          row_base;
+  logic [1:0]          operand_valid;
+  logic [1:0]          operand_first;
+  logic [1:0]          operand_last;
+  logic [4:0]          operand_pulse [2];
+  logic [1:0]          operand_sub [2];
   logic                scaled_valid;
   logic                scaled_first;
   logic                scaled_last;
@@ -114,6 +119,11 @@ module pcd_whiten #(
     logic signed [11:0] weight [4];
     logic signed [15:0] sample_i [4];
     logic signed [15:0] sample_q [4];
+    logic signed [11:0] weight_held [4];
+    logic signed [15:0] sample_i_held [4];
+    logic signed [15:0] sample_q_held [4];
+    logic signed [27:0] product_i [4];
+    logic signed [27:0] product_q [4];
     logic signed [29:0] sum_i;
     logic signed [29:0] sum_q;
     logic [19:0]        scaled_i;
@@ -130,17 +140,24 @@ module pcd_whiten #(
       assign sample_q[column] = pulse_now[32*column+16 +: 16];
     end
 
-    // Multiply and add, with half of the rounding step
-    assign sum_i = 30'(weight[0]) * 30'(sample_i[0])
-                 + 30'(weight[1]) * 30'(sample_i[1])
-                 + 30'(weight[2]) * 30'(sample_i[2])
-                 + 30'(weight[3]) * 30'(sample_i[3])
-                 + 30'sd512;
-    assign sum_q = 30'(weight[0]) * 30'(sample_q[0])
-                 + 30'(weight[1]) * 30'(sample_q[1])
-                 + 30'(weight[2]) * 30'(sample_q[2])
-                 + 30'(weight[3]) * 30'(sample_q[3])
-                 + 30'sd512;
+    // Register the operands
+    always_ff @(posedge clk) begin
+      weight_held <= weight;
+      sample_i_held <= sample_i;
+      sample_q_held <= sample_q;
+    end
+
+    // Multiply
+    for (genvar column = 0; column < 4; column++) begin : g_product
+      always_ff @(posedge clk) begin
+        product_i[column] <= 28'(weight_held[column]) * 28'(sample_i_held[column]);
+        product_q[column] <= 28'(weight_held[column]) * 28'(sample_q_held[column]);
+      end
+    end
+
+    // Add, with half of the rounding step
+    assign sum_i = 30'(product_i[0]) + 30'(product_i[1]) + 30'(product_i[2]) + 30'(product_i[3]) + 30'sd512;
+    assign sum_q = 30'(product_q[0]) + 30'(product_q[1]) + 30'(product_q[2]) + 30'(product_q[3]) + 30'sd512;
 
     // Drop the ten fraction bits
     always_ff @(posedge clk) begin
@@ -156,22 +173,32 @@ module pcd_whiten #(
     assign clamped[2*lane+1] = result_q[16];
   end
 
-  // Follow the products with their position
+  // Follow the operands and products with their position
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      operand_valid <= '0;
+      operand_first <= '0;
+      operand_last <= '0;
       scaled_valid <= 1'b0;
       scaled_first <= 1'b0;
       scaled_last <= 1'b0;
     end else begin
-      scaled_valid <= busy;
-      scaled_first <= busy && read_first && step == '0;
-      scaled_last <= busy && read_last && step == LAST_STEP;
+      operand_valid <= {operand_valid[0], busy};
+      operand_first <= {operand_first[0], busy && read_first && step == '0};
+      operand_last <= {operand_last[0], busy && read_last && step == LAST_STEP};
+      scaled_valid <= operand_valid[1];
+      scaled_first <= operand_first[1];
+      scaled_last <= operand_last[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    scaled_pulse <= {pair, step[STEP_W-1]};
-    scaled_sub <= row_base;
+    operand_pulse[0] <= {pair, step[STEP_W-1]};
+    operand_sub[0] <= row_base;
+    operand_pulse[1] <= operand_pulse[0];
+    operand_sub[1] <= operand_sub[0];
+    scaled_pulse <= operand_pulse[1];
+    scaled_sub <= operand_sub[1];
   end
 
   // Register the outputs
