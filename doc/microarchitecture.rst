@@ -124,7 +124,7 @@ bits. ``INFO_W`` is a parameter carried through a unit unchanged.
    * - ``in_words``
      - in
      - 256
-     - The read, bank order above
+     - The read, bank order above, held until the next read
    * - ``in_info``
      - in
      - INFO_W

@@ -29,6 +29,10 @@ module pcd_whiten #(
   localparam logic [STEP_W-1:0] LAST_STEP = STEP_W'(STEPS - 1);
   localparam logic [STEP_W-1:0] SWAP_STEP = STEP_W'(STEPS / 2 - 1);
 
+  logic                strobe_valid;
+  logic                strobe_first;
+  logic                strobe_last;
+  logic [INFO_W-1:0]   strobe_info;
   logic                busy;
   logic [STEP_W-1:0]   step;
   logic [3:0]          pair;
@@ -36,7 +40,6 @@ module pcd_whiten #(
   logic                read_last;
   logic [127:0]        pulse_now;
   logic [127:0]        pulse_next;
-  logic [INFO_W-1:0]   gate_info;
   logic [1:0]          row_base;
   logic [1:0]          operand_valid;
   logic [1:0]          operand_first;
@@ -62,12 +65,33 @@ module pcd_whiten #(
     end
   endfunction
 
+  // Register the read strobe beside the multipliers
+  // The cube holds a read's words until its next read, at least FRAME cycles later,
+  // so the words are taken one cycle after the strobe and need no register here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_valid <= 1'b0;
+      strobe_first <= 1'b0;
+      strobe_last <= 1'b0;
+    end else begin
+      strobe_valid <= in_valid;
+      strobe_first <= in_valid && in_first;
+      strobe_last <= in_valid && in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_first) begin
+      strobe_info <= in_info;
+    end
+  end
+
   // Count the output steps of a read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       step <= '0;
-    end else if (in_valid) begin
+    end else if (strobe_valid) begin
       busy <= 1'b1;
       step <= '0;
     end else if (busy) begin
@@ -82,16 +106,16 @@ module pcd_whiten #(
       pair <= '0;
       read_first <= 1'b0;
       read_last <= 1'b0;
-    end else if (in_valid) begin
-      pair <= in_first ? 4'd0 : pair + 4'd1;
-      read_first <= in_first;
-      read_last <= in_last;
+    end else if (strobe_valid) begin
+      pair <= strobe_first ? 4'd0 : pair + 4'd1;
+      read_first <= strobe_first;
+      read_last <= strobe_last;
     end
   end
 
   // Hold the read, one pulse in front of the multipliers
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (strobe_valid) begin
       pulse_now <= in_words[127:0];
     end else if (busy && step == SWAP_STEP) begin
       pulse_now <= pulse_next;
@@ -99,15 +123,8 @@ module pcd_whiten #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (strobe_valid) begin
       pulse_next <= in_words[255:128];
-    end
-  end
-
-  // Keep the gate information
-  always_ff @(posedge clk) begin
-    if (in_valid && in_first) begin
-      gate_info <= in_info;
     end
   end
 
@@ -224,7 +241,7 @@ module pcd_whiten #(
 
   always_ff @(posedge clk) begin
     if (scaled_valid && scaled_first) begin
-      out_info <= gate_info;
+      out_info <= strobe_info;
     end
   end
 
