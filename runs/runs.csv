@@ -21,3 +21,16 @@ route_l1_nocorridor,1,global route,,,,1684 gcell edges short,,,keep-out blocks t
 place_l1,1,placement,0.299,0.0,-0.301,,,2158000,60 um corridor beside the keep-out; strips 49.4/785.4/460.3 um at 52/80/36%; start 62.0% placed 65.8%
 cts_l1,1,clock tree,0.031,0.0,0.027,,,,latency 4.94 to 5.12 ns; skew 176 ps; register clock slew 175 ps; 12922 hold cells, 10065 in chains to SRAM inputs
 route_l1,1,global route,,,,980 gcell edges short,,,worst 171% near (806 994) um over the strong column beside the 80% middle strip; stopped (GRT-0116)
+route_l1_east_units,1,global route,,,,8336 gcell edges short,,,lag_strong centre and regs fenced to the east strip; west strip 100 um; rows between pair backs at 30%; worst 528% in the weak column; rejected
+route_l1_east_lag,1,global route,,,,5466 gcell edges short,,,lag_strong and centre fenced to the east strip; west strip overflow 11459 to 779 tracks but weak column 10635 to 19446; rejected
+route_l1_mouths,1,placement,-1.680,-195.2,,,,,channel mouths at 40% as well; placer region at 92%; setup lost in legalizing; stopped at the tree; rejected
+route_l1_west90,1,global route,-0.296,-3.1,0.002,2391 gcell edges short,,,original units; west strip 90 um; middle 739 um at 84%; pair backs at 30%; placed route clean (4215 tracks over adjusted capacity none short); SRAM hold left at -0.395 ns (rows packed)
+route_l1_lead3,1,global route,-0.328,-3.1,0.100,2915 gcell edges short,,,as route_l1_west90 with SRAM clocks three levels ahead; 7748 hold cells and hold met
+route_l1_west70,1,global route,0.052,0.0,0.100,2115 gcell edges short,,,new RTL (99156 cells); west strip 70 um; SRAM clocks three levels ahead; 9488 hold cells; overflow 16256 tracks against 22766
+route_l1_backs,1,global route,-0.005,0.0,0.100,1071 gcell edges short,,,west strip 49 um as before; pair backs at 30%; SRAM clocks three levels ahead; 9062 hold cells; worst 199% at the weak column's first east mouth (2376 317) um; Metal3 at 0.15 gives 1069
+route_l1_regs_north,1,global route,-0.423,-22.8,0.097,1414 gcell edges short,,,as route_l1_backs with u_regs fenced to the north 170 um of the middle strip; rejected
+route_l1_before,1,global route,0.030,0.0,0.100,2225 gcell edges short,,,the former flow on the netlist of 98955 cells; 12868 hold cells; overflow 42793 tracks
+route_l1_after,1,global route,0.059,0.0,0.004,1590 gcell edges short,,,pair backs at 30% and SRAM clocks three levels ahead on the same netlist; 7986 hold cells; overflow 37455 tracks; worst 209% near (2304 1339) um; stopped (GRT-0116)
+cts_l1_clean,1,clock tree,-0.132,-2.1,-0.292,,,,clean clone at 8 threads; record FIFO with one write port; hold repair held back by setup (243 cells); see whiten_timing.rst
+cts_l1_white_pipe,1,clock tree,-0.933,-10.6,0.100,,,,whitening operands products and sum staged; weak read valid to 256 enables across the weak column; 12494 hold cells
+cts_l1_white_strobe,1,clock tree,0.030,0.0,0.100,,,,whitening read strobe registered beside the multipliers; placed WNS +0.347

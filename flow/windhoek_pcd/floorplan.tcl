@@ -234,6 +234,20 @@ foreach inst $srams {
 # Rows stop short of the SRAMs
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Thin out the rows between the backs of two pairs
+# These gaps are a few rows high, closed above and below up to Metal4, so a cell deep inside one
+# routes out sideways over hundreds of microns; full ones overflowed global routing.
+foreach {cube column_x} [list u_cube_strong $strong_x u_cube_weak $weak_x] {
+    set x [snap $column_x $site_width]
+    for {set k 0} {$k < 3} {incr k} {
+        set upper [dict get $cube_banks $cube [expr {$k + 4}]]
+        set lower [dict get $cube_banks $cube [expr {$k + 1}]]
+        set gap_y0 [expr {[[$upper getBBox] yMax] / double($dbu)}]
+        set gap_y1 [expr {[[$lower getBBox] yMin] / double($dbu)}]
+        create_blockage -region [list $x $gap_y0 [expr {$x + $big_width}] $gap_y1] -max_density $back_gap_density
+    }
+}
+
 # Keep the south-east corner free for the fuse bank
 set keepout [list [expr {$die_width - $keepout_width}] 0.0 $die_width $keepout_height]
 lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1

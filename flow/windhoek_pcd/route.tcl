@@ -14,9 +14,16 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
+# Protect the gates of long nets with diodes on the global routes
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+global_connect
+
 # Fill before detailed routing; decap cells break Metal1 spacing here
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
-detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 64
+# Signals stay on Metal1 to Metal5; TopMetal1 and TopMetal2 carry the power grid alone
+detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 64 \
+    -bottom_routing_layer Metal1 -top_routing_layer Metal5
 check_antennas

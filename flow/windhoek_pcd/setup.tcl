@@ -56,6 +56,8 @@ set keepout_corridor 60.0
 set channel_min 80.0
 set channel_max 110.0
 set sram_halo 3.0
+# Most cell density, in percent, in the rows between the backs of two pairs
+set back_gap_density 30
 # The west strip keeps room for the input ports' buffers and the clock entry
 set west_least_width 60.0
 
@@ -94,4 +96,4 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set cts_max_skew 0.15
 # Tree levels by which an SRAM clock pin leads its bank registers
-set sram_clock_lead_levels 2
+set sram_clock_lead_levels 3

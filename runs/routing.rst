@@ -1,0 +1,218 @@
+Global routing at one lane
+==========================
+
+The first routing run (``route_l1``) stopped in global routing (GRT-0116)
+with 980 gcell edges short, worst 171% near (806, 994) um. This record
+follows the cause and the runs that changed the floorplan and the router's
+settings. Overflow below is the sum, over all gcell edges, of the tracks
+asked for beyond the adjusted capacity, split by area (W west strip, S strong
+column, M middle strip, K weak column, E east strip) and by direction
+(H east-west, V north-south). Runs were judged at placement (a global route of
+``4_place``) or after the clock tree (``5_cts``).
+
+Cause
+-----
+
+The congestion report of ``route_l1`` was binned by area::
+
+    west strip   V 11459   (49 um wide, 2 mm tall)
+    weak column  H 10635   (channels and the rows between pair backs)
+    strong column H 6497
+    east strip   V 2004 (mouths of the weak column), H 1476
+    middle strip H 363, V 260
+
+So the middle strip itself routes, and three things overflow around it:
+
+- The west strip is 49 um wide. The ingress reaches four channel mouths
+  spread over 1.5 mm, and its north-south wires need about 165 tracks where
+  the strip has about 120.
+- The rows between the backs of two pairs (27 um high) are open to the
+  middle strip's logic, which fills them to the placer's uniform density
+  (84%). They are closed above and below up to Metal4, so every wire of a
+  cell deep inside runs out sideways over hundreds of microns.
+- In a channel only Metal3 and Metal5 run east to west. With Metal3 cut to
+  half, a channel of 90 um carries about 260 tracks, and its two SRAMs' read
+  and write wires alone need 150 to 280 at the middle of the channel.
+
+Tracing the nets in the hottest gcells also showed glue logic of the top level
+(the write-data multiplexers of the cubes, the moment store's read path to the
+egress) placed inside the channels, since those are the free rows of the
+placer's top-level region nearest to both ends.
+
+Runs
+----
+
+Each run below was built from the floorplan on, and judged by a global route
+of ``5_cts``. "Short" is the router's count of gcell edges short of free
+tracks, which decides GRT-0116; "overflow" is the sum over the adjusted
+capacity. Runs from ``route_l1_east_units`` on use a later netlist (98,837
+cells), and ``route_l1_west70`` a later one again (99,156 cells), so only
+large differences count. The three runs marked * were routed with Metal3 at
+0.15, the others at 0.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Short
+     - Overflow
+     - Setup WNS (ns)
+     - Hold cells
+   * - ``route_l1``
+     - as before
+     - 980
+     - 35,060
+     - +0.031
+     - 12,922
+   * - ``route_l1_east_units``
+     - lag sums, centre and registers in the east strip, west strip 100 um
+     - 8,336
+     - 53,910
+     - -0.353
+     - 11,509
+   * - ``route_l1_east_lag``
+     - lag sums and centre only in the east strip
+     - 5,466
+     - 40,417
+     - +0.092
+     - 11,247
+   * - ``route_l1_west90`` *
+     - units as planned, west strip 90 um, pair backs at 30%
+     - 2,391
+     - 23,367
+     - -0.296
+     - 2,590 (hold not met)
+   * - ``route_l1_lead3`` *
+     - the same, SRAM clocks three levels ahead
+     - 2,915
+     - 25,080
+     - -0.328
+     - 7,748
+   * - ``route_l1_west70`` *
+     - west strip 70 um, three levels ahead
+     - 2,115
+     - 16,256
+     - +0.052
+     - 9,488
+   * - ``route_l1_backs``
+     - west strip as before (49 um), pair backs at 30%, three levels ahead
+     - 1,071
+     - 36,525
+     - -0.005
+     - 9,062
+
+Moving units to the east strip (36% full) took them off the middle strip, but
+their wires, and the reset and scan enable buffers that followed them, crossed
+the weak column through its channels: the weak column's east-west overflow
+went from 10,635 to 19,446 tracks. The registers were worst, since their
+tables feed all three strips. Both were dropped.
+
+Widening the west strip cleared its north-south overflow (11,459 to 779
+tracks at 100 um), and at placement the 90 um run routed with no edge short
+(4,215 tracks over the adjusted capacity, all on free tracks). But each micron
+comes from the middle strip, and after the clock tree the hold cells in front
+of the SRAM inputs and the tree's leaf buffers found no rows near their pins:
+the hold repair stopped with rows packed (RSZ-9481) and the channels beside the
+middle strip overflowed. The west strip's overflow is over the adjusted
+capacity only (Metal2 at 0.65), so it slows detailed routing but does not
+stop global routing; the strip keeps its former width.
+
+Thinning the rows between pair backs to 30% cleared them in every run and
+costs the middle strip little. Leading the SRAM clocks by three tree levels
+instead of two cut the hold cells by about a third (12,922 to 9,062) with
+setup still within 5 ps of met.
+
+Metal3 at 0.15 instead of 0.5 cut the channels' east-west overflow by about
+70% on ``route_l1`` (19,639 to 5,653 tracks), but the count of short edges did
+not fall (980 to 1,446; 1,069 to 1,071 on ``route_l1_backs``), so the adjustment
+stays at 0.5 for the speed of detailed routing. Partial blockages at 40% over
+all channel mouths (``route_l1_mouths``) raised the placer's top-level region
+to 92% and lost 1.7 ns in legalizing; at 30% over the outer mouths only they
+changed nothing (2,279 short against 2,115).
+
+The register tables
+-------------------
+
+Tracing the nets of the two channels that stayed worst in ``route_l1_backs``
+(the third from the south in each column) found the register file inside
+them. The 32 strong-code entries (``u_regs.scode_table``, 192 flops) sat in
+the east half of the strong column's channel, between their two users, the
+ingress in the west strip and the notch path in the middle strip, so about
+200 wires ran the channel's whole length. The weak whitening matrix
+(``u_regs.wwhite_table``) sat in the same way in the weak column's channel,
+between the register bus and the weak whitening in the east strip.
+
+Fencing the registers to the north 170 um of the middle strip, beside the
+APB pins (``route_l1_regs_north``), took them out of the channels, but the
+rows it took from the middle strip pushed other logic into them: 1,414 short
+edges against 1,071, and setup fell to -0.423 ns. It was dropped. The tables
+need a place that is neither in a channel nor taken from the middle strip's
+rows, or a copy beside each user, which is an RTL change.
+
+Result
+------
+
+The flow keeps the rows between pair backs at 30% and hangs each SRAM clock
+three levels above its capture register's leaf. Both flows were run again on
+the same netlist (98,955 cells), from the floorplan to a global route of
+``5_cts``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Gcell edges short (GRT-0116)
+     - 2,225
+     - 1,590
+   * - Overflow over adjusted capacity (tracks)
+     - 42,793
+     - 37,455
+   * - of it: weak column east-west
+     - 15,353
+     - 7,947
+   * - of it: strong column east-west
+     - 7,360
+     - 6,187
+   * - of it: west strip north-south
+     - 11,909
+     - 13,218
+   * - Setup WNS after the tree, slow (ns)
+     - +0.030
+     - +0.059
+   * - Hold WNS after the tree, fast (ns)
+     - +0.100
+     - +0.004
+   * - Hold cells
+     - 12,868
+     - 7,986
+   * - Strips west, middle, east (um and density)
+     - 49.9, 795.5, 460.3 at 51, 79, 37%
+     - the same
+   * - Start and placed utilization
+     - 62.0%, 65.2%
+     - 62.0%, 65.0%
+
+``scripts/check_floorplan.tcl`` passes on the new layout. With four threads,
+synthesis took 25 s, floorplan and power grid 5 s, placement 77 s and the
+clock tree 194 s; global routing stops after about 40 s.
+
+What is left
+------------
+
+Global routing still stops (1,590 short edges on the current netlist). The
+worst places are the weak column's third channel from the south (209% near
+(2304, 1339) um, where the weak whitening matrix sits), the first east mouth
+of the weak column, which opens into the 60 um corridor beside the keep-out,
+and the same channel of the strong column, which holds the strong-code table.
+The middle strip's units need about 80% of the room that the 62% outline
+leaves them, and every way tried here to move logic out of it either crossed a
+column or starved the rows that the tree and the hold repair need.
+
+The routing stage now repairs antennas on the global routes with
+``sg13g2_antennanp``, fills with plain fill cells and routes in detail on
+Metal1 to Metal5. The antenna and fill steps were run once on a congested
+global route (3 diodes); detailed routing was not reached, so its run time and
+violations are unknown.
