@@ -7,12 +7,14 @@ BUILD ?= build/$(TOP)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 include tools/tools.mk
+include tb/bench.mk
+.DEFAULT_GOAL := all
 
 FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD)
 RTL_FILES = $(if $(wildcard rtl/files.f),$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' rtl/files.f | grep -v -e '^[+-]' -e '^[[:space:]]*$$'))
 BLOCK_SETUP = flow/$(TOP)/setup.tcl flow/lib/common.tcl constraints/$(TOP)_func.sdc
 
-.PHONY: all synth units floorplan pdn place cts route picture early check check-test eqcheck clean FORCE
+.PHONY: all synth units floorplan pdn place cts route picture early check check-test equiv clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each .sum file is
@@ -107,7 +109,7 @@ early: $(BUILD)/4_place.def
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS = $(foreach sram,512x64 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
-eqcheck: $(BUILD)/1_synth.v
+equiv: $(BUILD)/1_synth.v
 	@mkdir -p $(BUILD)/equiv/in
 	$(SYNTH_REFERENCE) -G LANES=$(LANES) -f rtl/files.f $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
 		-o $(BUILD)/equiv/in/reference.v > $(BUILD)/logs/reference.log 2>&1
@@ -123,3 +125,24 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Continuous integration: model, bench, coverage, mutants, and the flow to the clock tree
+.PHONY: ci ci-model ci-bench ci-flow check-slack-test
+ci: ci-model ci-bench ci-flow
+	@echo "ci: all steps passed"
+
+ci-model:
+	python3 model/test_model.py
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_front
+
+ci-flow: cts check-test check equiv early check-slack-test
+	python3 scripts/check_slack.py $(BUILD)/reports/4_place_figures.txt signoff/pending setup
+	python3 scripts/check_slack.py $(BUILD)/reports/5_cts_figures.txt signoff/pending
+
+# The slack check must fail on a stage that misses setup
+check-slack-test:
+	@if python3 scripts/check_slack.py tests/cases/slack_bad/5_cts_figures.txt /dev/null > /dev/null; then \
+		echo "check_slack passed a negative slack"; exit 1; fi
+	@echo "check_slack fails on the bad figures, as it must"
