@@ -33,8 +33,10 @@ that covers each finding. Bench runs are the ``+test=`` runs of
      - serious
      - The outline follows 62% of the synthesized area; each strip is sized
        from its units' synthesized area at no more than about 65%.
-     - ``scripts/check_floorplan`` on the placed database, and the placed
-       density picture in ``runs/``
+     - ``scripts/check_floorplan.tcl`` on the placed database, and the strip
+       densities in ``runs/placement.rst`` and ``runs/routing.rst``. Open:
+       at the 62% outline the middle strip needs about 80%, and global
+       routing still overflows around it
    * - O3
      - Three segments are live at full rate, so one tag register per ingress
        parity stamps segment ``m`` with the tag of ``m+2``.
@@ -119,4 +121,5 @@ that covers each finding. Bench runs are the ``+test=`` runs of
      - Top straps crossed the keep-out.
      - minor
      - TopMetal1 and TopMetal2 straps stop at its edges.
-     - ``scripts/check_floorplan`` on the placed and routed database
+     - ``scripts/check_floorplan.tcl`` on the placed database (straps and
+       cells); the routed database is due

@@ -34,3 +34,4 @@ route_l1_after,1,global route,0.059,0.0,0.004,1590 gcell edges short,,,pair back
 cts_l1_clean,1,clock tree,-0.132,-2.1,-0.292,,,,clean clone at 8 threads; record FIFO with one write port; hold repair held back by setup (243 cells); see whiten_timing.rst
 cts_l1_white_pipe,1,clock tree,-0.933,-10.6,0.100,,,,whitening operands products and sum staged; weak read valid to 256 enables across the weak column; 12494 hold cells
 cts_l1_white_strobe,1,clock tree,0.030,0.0,0.100,,,,whitening read strobe registered beside the multipliers; placed WNS +0.347
+ci_l1,1,clock tree,0.059,0.0,0.004,,,,clean clone of 72beb4e through make ci at 8 threads; placed WNS +0.348; early sign-off PARTIAL (lock N/A outside the project's home) with sdc constrained exceptions passing; equivalence exit 0
