@@ -4,6 +4,9 @@
 SYNTH = gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
+# Timing summary lines of the synthesis log
+SYNTH_SUMMARY = grep -E 'FLOW-04[0-2]'
+
 # Reference for the equivalence check, written from the RTL
 SYNTH_REFERENCE = $(SYNTH) ref --top $(TOP) --names verilog
 
