@@ -32,7 +32,7 @@ $(BUILD)/sums/synth.sum: rtl/files.f $(RTL_FILES) tools/synth.tcl tools/tools.mk
 $(BUILD)/1_synth.v: $(BUILD)/sums/synth.sum
 	@mkdir -p $(BUILD)/logs
 	$(SYNTH_RUN) $(BUILD) $(LANES) $(THREADS) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
-	@grep -E 'FLOW-04[0-2]' $(BUILD)/logs/1_synth.log || true
+	@$(SYNTH_SUMMARY) $(BUILD)/logs/1_synth.log || true
 
 # Cells and area by unit
 units: $(BUILD)/1_synth.v

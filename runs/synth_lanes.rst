@@ -76,15 +76,16 @@ Equivalence
 
 The ``LANES`` = 2 netlist of the first run was proved equal to the RTL
 (exit 0, mode replace, both resets named, ``scan_en`` and ``test_mode`` held
-at 0). The first try without the resets ended with no answer (exit 2). The
-RTL's record memory in the egress is read past its end (synthesis warning
-SV-276), so the proof takes the RTL's x as don't care. The later netlists were
-not proved again.
+at 0). The first try without the resets ended with no answer (exit 2). That
+RTL's record memory in the egress could be read past its end, so the proof
+took the RTL's x as don't care; the egress has since been rewritten with one
+write port and a read by comparison. Each CI run now proves the current
+synthesized netlist (exit 0 in run ``ci_l1``).
 
 Open points for the RTL
 -----------------------
 
-- Synthesis warns (MAP-008) that a choice ahead of a clear or a synchronizer's
-  first register is built of gates: the ``test_mode`` multiplexer of the reset
+- Synthesis warns that a choice ahead of a clear or a synchronizer's first
+  register is built of gates: the ``test_mode`` multiplexer of the reset
   synchronizer, which can glitch when its select and an input change together.
-- ``pcd_egress`` reads ``memory`` past its last entry (SV-276).
+  ``test_mode`` is static in functional use, so this is left as it is.

@@ -1,10 +1,10 @@
 Whitening timing after the clock tree
 =====================================
 
-The clock tree stage of a clean clone missed setup where the helper's earlier
-run had met it, so hold repair was also held back. Three runs, each synthesis
-to clock tree from a clean build on 8 threads, settled it by two RTL changes
-in ``pcd_whiten``.
+The clock tree stage of a clean clone missed setup where run ``cts_l1`` had
+met it on an earlier netlist, so hold repair was also held back. Three runs,
+each synthesis to clock tree from a clean build on 8 threads, settled it by
+two RTL changes in ``pcd_whiten``.
 
 .. list-table::
    :header-rows: 1
@@ -35,21 +35,15 @@ in ``pcd_whiten``.
      - about 12,500
 
 The first run's worst path ran from ``u_whiten_weak.step`` to
-``u_whiten_weak.g_lane[0].scaled_q``: the coefficient select, four 12 x 16
-products and their sum stood in one stage::
-
-    [INFO LPN-0116] The worst path runs from u_whiten_weak.step\[0\]$_DFFE_PP0P_/CLK
-    to u_whiten_weak.g_lane\[0\].scaled_q\[16\]$_DFF_P_/D, with slack -0.132.
-
-With setup missed, hold repair inserted only 243 cells and gave up
-(RSZ-0064). The operands, the products and the sum now have a stage each.
+``u_whiten_weak.g_lane[0].scaled_q[16]``, slack -0.132 ns: the coefficient
+select, four 12 x 16 products and their sum stood in one stage. With setup
+missed, hold repair inserted only 243 cells and left 2,671 ends failing. The operands, the products and the sum now have a stage each.
 
 The second run met that path, but the tree then exposed the weak pass's read
 valid, which ``u_sched`` in the middle strip fanned out to the 256 read-hold
-enables of ``u_whiten_weak`` in the east strip, across the weak column::
-
-    [INFO LPN-0116] The worst path runs from u_sched.weak_valid_delay\[2\]$_DFF_PP0_/CLK
-    to u_whiten_weak.pulse_now\[95\]$_DFFE_PP_/D, with slack -0.941.
+enables of ``u_whiten_weak`` in the east strip, across the weak column: the
+worst path ran from ``u_sched.weak_valid_delay[2]`` to
+``u_whiten_weak.pulse_now[95]``, slack -0.941 ns.
 
 The cube holds a read's words until its next read, at least one frame later,
 so ``pcd_whiten`` now registers only the strobe and the gate information and
