@@ -44,7 +44,7 @@ Hold is met at the fast corner with 0.1 ns of margin in every run, but at a
 high price: 10,000 to 12,000 delay cells stand in chains of about ten in front of
 the 1,250 SRAM data, address and enable pins, as the SRAM input hold of about
 1 ns at the slow corner asks (design review L4). The tree builder reports the
-tree as very deep (CTS-0995) because the SRAM columns leave no rows for its
+tree as very deep because the SRAM columns leave no rows for its
 buffers across them. At one lane the skew is 176 ps and the slowest register
 clock slew 175 ps, both to be brought down before routing; sign-off allows
 150 ps of slew at the typical corner.

@@ -113,7 +113,7 @@ tracks at 100 um), and at placement the 90 um run routed with no edge short
 (4,215 tracks over the adjusted capacity, all on free tracks). But each micron
 comes from the middle strip, and after the clock tree the hold cells in front
 of the SRAM inputs and the tree's leaf buffers found no rows near their pins:
-the hold repair stopped with rows packed (RSZ-9481) and the channels beside the
+the hold repair stopped with rows packed and the channels beside the
 middle strip overflowed. The west strip's overflow is over the adjusted
 capacity only (Metal2 at 0.65), so it slows detailed routing but does not
 stop global routing; the strip keeps its former width.
