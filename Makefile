@@ -8,6 +8,8 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 include tools/tools.mk
 include tb/bench.mk
+include tb/scan.mk
+include scripts/clock_report.mk
 .DEFAULT_GOAL := all
 
 FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD)
