@@ -70,7 +70,9 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=config",
+      "+test=reset_input"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below came
 with a failing case. The table keeps the result and names the test or run
 that covers each finding. Bench runs are the ``+test=`` runs of
-``tb/windhoek_pcd_tb.sv``.
+``tb/windhoek_pcd_tb.sv``. Findings O, L and B are from that review; R1 to
+R4 are from a second review of the RTL against the plan.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +124,41 @@ that covers each finding. Bench runs are the ``+test=`` runs of
      - TopMetal1 and TopMetal2 straps stop at its edges.
      - ``scripts/check_floorplan.tcl`` on the placed database (straps and
        cells); the routed database is due
+   * - R1
+     - The recohere's last addition was registered at 24 bits inside the
+       multiplier and cut to bits 20:5 after, so synthesis removed sum bits
+       4:0 and 23:21 and revision B had no fraction bits to round.
+     - serious
+     - The last addition feeds the notch output word register directly, so
+       every operand bit below bit 5 reaches it; the recohere takes one cycle
+       less. The operand registers carry a keep attribute, so bits 23:21,
+       which saturation needs, stay too.
+     - Synthesis at one lane (register count of the last recohere stage) and
+       every bit-exact bench run
+   * - R2
+     - A table write while a segment is in flight changed its records, and
+       clearing ``CTRL.enable`` in mid-segment left ``STATUS.busy`` at 1, so
+       the configuration could never change safely.
+     - serious
+     - Table writes while enabled or busy end with ``apb_slverr`` and no
+       effect. Clearing ``CTRL.enable`` stops input at the next segment
+       boundary, so the block drains.
+     - Bench runs ``config`` and ``backpressure`` (``in_ready`` checked
+       against the segment boundary while disabled)
+   * - R3
+     - At one lane the last strong record of segment ``m`` leaves at least
+       26 cycles after the first beat of ``m+2`` has replaced the tag of its
+       half.
+     - minor
+     - None needed: the tag is taken with the gate's first read data, 114
+       cycles before it can change. An assertion holds the release after it.
+     - Bench run ``workload`` (every tag, distinct per segment) and the
+       release assertion in ``u_sched``
+   * - R4
+     - A core reset in mid-segment, with the source going on, left the
+       ingress's behaviour unstated.
+     - minor
+     - Stated: after reset the ingress drops and counts beats until
+       ``in_first``. An early ``in_first`` drops the partial segment.
+     - Bench runs ``reset_input`` and ``framing`` (partial segments of 300,
+       1 and 2,047 beats ended by an early ``in_first``)

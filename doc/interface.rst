@@ -32,7 +32,8 @@ clock after the port rises.
 
 While ``rst_n`` is low, ``in_ready`` and ``rec_valid`` are low and every
 core register returns to its reset value, including all configuration
-registers. Segments in flight and records not yet delivered are lost. The APB
+registers. Segments in flight and records not yet delivered are lost, and the
+ingress then waits for a new segment, as Input stream describes. The APB
 side keeps running: an access whose access phase starts while the core is in
 reset, or that is waiting on the core when ``rst_n`` falls, ends with
 ``apb_slverr`` high and has no effect. The core's reset state reaches
@@ -188,9 +189,21 @@ have ``in_first`` low. Framing faults are handled as follows:
 A dropped partial segment produces no records. Complete segments are never
 affected by a framing fault of a later one.
 
-``in_ready`` is high when ``CTRL.enable`` is set, the core is out of reset
-and a strong-cube half is free. The core holds two segments that wait for the
-strong pass, so ``in_ready`` falls only when both are held.
+After ``rst_n`` rises the ingress holds no segment and waits for a beat with
+``in_first`` high. Beats before it, such as the rest of a segment that the
+reset cut, are accepted once ``CTRL.enable`` is set, dropped and counted in
+``FRAMEERR`` like any late ``in_first``. The cut segment gives no records.
+
+``in_ready`` is high when the core is out of reset, a strong-cube half is
+free, and either ``CTRL.enable`` is set or a segment has begun and is not yet
+complete. The core holds two segments that wait for the strong pass, so
+``in_ready`` falls only when both are held. Clearing ``CTRL.enable`` stops
+the input at the next segment boundary: a segment whose first beat has been
+accepted is accepted up to its last beat, and ``in_ready`` then falls. An
+early ``in_first`` accepted while ``CTRL.enable`` is 0 drops the partial
+segment as above and counts in ``FRAMEERR``, but starts no segment, and
+``in_ready`` falls after it. The input therefore always drains once
+``CTRL.enable`` is cleared and the source completes or restarts its segment.
 
 Records
 -------
@@ -282,8 +295,9 @@ number.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``busy``: a segment is held, in a pass, or has records not yet
-       taken; bits 7:4 ``entries``: record FIFO entries used or reserved
+     - bit 0 ``busy``: a segment is being received, is held, is in a pass,
+       or has records not yet taken; bits 7:4 ``entries``: record FIFO
+       entries used or reserved
        (0 to 8)
    * - 0x008
      - ``SATCNT``
@@ -333,12 +347,15 @@ number.
 A read of ``SWHITE`` or ``WWHITE`` returns the 12-bit field zero-extended.
 
 The configuration registers (``CTRL``, ``LEAK``, the codes and the whitening
-matrices) take effect in the cycle after the write. The core reads the codes
-and matrices while it works, so a segment that is held or in a pass when a
-configuration write lands gets records of undefined value, though the number,
-order and tags of its records stay as stated. Change the configuration only
-while ``STATUS.busy`` is 0. Clearing ``CTRL.enable`` stops the input after
-the current beat and is safe at any time.
+matrices) take effect in the cycle after the write. The core reads ``LEAK``,
+the codes and the matrices while it works, so they can be written only while
+``CTRL.enable`` is 0 and ``STATUS.busy`` is 0. A write to ``LEAK``,
+``SCODE``, ``WCODE``, ``SWHITE`` or ``WWHITE`` at any other time ends with
+``apb_slverr`` and has no effect. Reads of them are always allowed, and
+``CTRL``, ``SATCNT`` and ``FRAMEERR`` can be written at any time. To change
+the configuration, clear ``CTRL.enable``, let the source finish the segment
+it has begun, wait until ``STATUS.busy`` reads 0, write the new values and
+set ``CTRL.enable`` again.
 
 An APB access takes several ``pclk`` cycles, since each one crosses into the
 ``clk`` domain and back. Accesses are handled one at a time, in order.

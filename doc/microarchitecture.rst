@@ -54,6 +54,16 @@ after the pass's last read of the half and late enough that they never meet a
 read of the pass. This keeps the segment period at exactly ``PERIOD`` with
 beats offered back to back.
 
+The strong whitening takes each gate's tag from the ingress's tag register of
+the half with the gate's first read data, at ``phase == 3``. The release
+comes at ``phase == 15*FRAME - 4`` of the last gate slot, and the next
+segment's first beat can replace that tag one cycle later, so the last gate
+takes its tag 114 cycles before it can change at one lane (54 at two lanes).
+The strong record of that gate leaves later than the next segment's first
+beat, so the tag must never be read back from the ingress after the gate's
+first read. An assertion in ``u_sched`` holds the release after the last
+gate's first read data.
+
 Word and bank order
 ~~~~~~~~~~~~~~~~~~~
 
@@ -69,6 +79,15 @@ The four words of a read are passed on as one 256-bit bus, bank 0 in bits
 
 Weak pass and weak-cube slots
 -----------------------------
+
+The recohere multiplier leaves its final addition to the notch output word
+register: that register takes bits 20:5 of the sum of the multiplier's
+third-stage operands, and no register holds the whole sum. So the operand
+bits below bit 5 stay in the netlist, and revision B can round half to even
+there. Bits 23:21 of the operands are read by nothing in revision A, but
+saturation in revision B needs them, so the third-stage operand registers
+carry a keep attribute and stay whole in the netlist. The recohere takes
+three cycles, where the other split multipliers take four.
 
 ``u_notch`` writes the weak half of the segment's parity gate by gate and
 pulses ``gate_done`` when the last word of a gate has been presented to the
@@ -269,7 +288,9 @@ until ``ack`` has been seen high and ``req`` has fallen. ``pcd_regs``
 synchronizes ``req``, acts on its rising edge (the edge detector resets to
 "seen high", so a request left high across a core reset is ignored), holds
 ``rdata`` (32) and ``err`` in registers without reset, raises ``ack``, and
-drops it once ``req`` has fallen. ``pcd_apb`` synchronizes ``ack`` and the
+drops it once ``req`` has fallen. It answers ``err`` without effect to a
+table write while ``enable`` or ``busy`` is set. ``pcd_apb`` synchronizes
+``ack`` and the
 core reset level ``core_rst_n``; while the latter is low, it ends every
 access with ``apb_slverr`` and drops ``req``.
 

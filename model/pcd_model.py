@@ -451,8 +451,13 @@ def process_segment(i, q, config, tag):
 
 # Frame the input stream
 
-def frame_stream(lines, tags, lanes=2):
-    """Split input lines ((flags, I, Q) per sample) into complete segments as the ingress does."""
+def frame_stream(lines, tags, lanes=2, resets=()):
+    """Split input lines ((flags, I, Q) per sample) into complete segments as the ingress does.
+
+    A core reset lands before each beat whose index is in resets: the partial segment is dropped,
+    the framing fault count restarts at 0 and the ingress waits for in_first again. Segments
+    completed before a reset stay in the list, though their records may be lost.
+    """
     assert lanes in (1, 2) and len(lines) % lanes == 0
     beats_per_segment = SEGMENT_SAMPLES // lanes
     segments = []
@@ -460,6 +465,9 @@ def frame_stream(lines, tags, lanes=2):
     tag_index = 0
     current = None
     for start in range(0, len(lines), lanes):
+        if start // lanes in resets:
+            current = None
+            frame_errors = 0
         beat = lines[start:start + lanes]
         assert all(flags == 0 for flags, _, _ in beat[1:]), 'in_first on a second lane'
         first = beat[0][0] & 1

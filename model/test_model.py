@@ -181,6 +181,17 @@ def check_framing():
     segments, errors, partial = model.frame_stream(beats(full - 1, True), [9], lanes=2)
     assert segments == [] and errors == 0 and partial is not None
 
+    # A core reset after beat 1,000: the rest of that segment is dropped and counted
+    lines = beats(3, False) + beats(full, True) + beats(full, True)
+    segments, errors, partial = model.frame_stream(lines, [4, 5], lanes=2, resets=(3 + full + 1001,))
+    assert [s['tag'] for s in segments] == [4] and errors == full - 1001 and partial is None
+    lines += beats(full, True)
+    for lanes in (1, 2):
+        reset = 3 + full + 1001 if lanes == 2 else 2 * (3 + full + 1001)
+        segments, errors, partial = model.frame_stream(lines, [4, 5, 6], lanes=lanes, resets=(reset,))
+        assert [s['tag'] for s in segments] == [4, 6] and partial is None
+        assert errors == (full - 1001) * (2 if lanes == 1 else 1)
+
 
 def read_hex(path):
     with open(path) as handle:

@@ -5,7 +5,8 @@ module pcd_cmul #(
   parameter int COEF_W = 16,
   parameter int OUT_W  = 16,
   parameter int SHIFT  = 14,
-  parameter bit SPLIT  = 1'b0
+  parameter bit SPLIT  = 1'b0,
+  parameter bit REGISTER_SUM = 1'b1
 ) (
   input  logic                     clk,
   input  logic signed [DATA_W-1:0] in_re,
@@ -13,7 +14,9 @@ module pcd_cmul #(
 
   // The coefficient (wr, wi) comes as wr, wr + wi and wi - wr, from registers
   // loaded by the clock edge that takes in_re and in_im. The result appears
-  // three cycles after the data, four with SPLIT.
+  // three cycles after the data, four with SPLIT. With SPLIT and without
+  // REGISTER_SUM the last addition is left open for the caller's register,
+  // and the result comes with the third edge.
   input  logic signed [COEF_W-1:0] coef_cosine,
   input  logic signed [COEF_W-1:0] coef_sum,
   input  logic signed [COEF_W-1:0] coef_difference,
@@ -55,9 +58,11 @@ module pcd_cmul #(
     logic signed [LOW_W-1:0] low_shared;
     logic signed [LOW_W-1:0] low_re;
     logic signed [LOW_W-1:0] low_im;
-    logic signed [OUT_W-1:0] shared_3;
-    logic signed [OUT_W-1:0] re_3;
-    logic signed [OUT_W-1:0] im_3;
+    // Keep every operand bit, also those that a truncating caller never reads:
+    // a rounding mode that saturates the open sum needs its top bits.
+    (* keep *) logic signed [OUT_W-1:0] shared_3;
+    (* keep *) logic signed [OUT_W-1:0] re_3;
+    (* keep *) logic signed [OUT_W-1:0] im_3;
     logic signed [1:0]       carry_re_3;
     logic [1:0]              carry_im_3;
 
@@ -73,9 +78,14 @@ module pcd_cmul #(
       carry_im_3 <= 2'((low_shared + low_im + LOW_W'(HALF)) >>> SHIFT);
     end
 
-    always_ff @(posedge clk) begin
-      out_re <= shared_3 - re_3 + OUT_W'(carry_re_3);
-      out_im <= shared_3 + im_3 + OUT_W'(carry_im_3);
+    if (REGISTER_SUM) begin : g_sum
+      always_ff @(posedge clk) begin
+        out_re <= shared_3 - re_3 + OUT_W'(carry_re_3);
+        out_im <= shared_3 + im_3 + OUT_W'(carry_im_3);
+      end
+    end else begin : g_open_sum
+      assign out_re = shared_3 - re_3 + OUT_W'(carry_re_3);
+      assign out_im = shared_3 + im_3 + OUT_W'(carry_im_3);
     end
   end else begin : g_whole
     always_ff @(posedge clk) begin

@@ -42,6 +42,7 @@ module pcd_ingress #(
   logic [BEAT_W-1:0]       beat_index;
   logic [BEAT_W-1:0]       beat_count;
   logic                    in_segment;
+  logic                    next_in_segment;
   logic                    fill_half;
   logic                    next_fill_half;
   logic [1:0]              free;
@@ -79,9 +80,10 @@ module pcd_ingress #(
   logic [LANES-1:0]        sat_4;
   logic [10:0]             word_4;
 
-  // Frame the input stream
+  // Frame the input stream. While input is disabled, a segment already begun
+  // is finished, but an early in_first only drops it and starts none.
   assign accept = in_valid & in_ready;
-  assign take = accept & (in_first | in_segment);
+  assign take = accept & (in_segment ? (~in_first | enable) : in_first);
   assign beat_index = in_first ? '0 : beat_count;
   assign last = take & (beat_index == BEAT_W'(BEATS - 1));
 
@@ -97,6 +99,7 @@ module pcd_ingress #(
   end
 
   assign next_fill_half = fill_half ^ last;
+  assign next_in_segment = take ? ~last : in_segment & ~(accept & in_first);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,13 +110,13 @@ module pcd_ingress #(
       in_ready <= 1'b0;
       frame_err <= 1'b0;
     end else begin
+      in_segment <= next_in_segment;
       if (take) begin
-        in_segment <= ~last;
         beat_count <= beat_index + 1'b1;
       end
       fill_half <= next_fill_half;
       free <= next_free;
-      in_ready <= enable & next_free[next_fill_half];
+      in_ready <= (enable | next_in_segment) & next_free[next_fill_half];
       frame_err <= accept & (in_first == in_segment);
     end
   end

@@ -42,14 +42,17 @@ module pcd_notch #(
   localparam int FRAME_W = $clog2(FRAME);
   localparam int SUB_W   = $clog2(SUB);
 
-  // Latency of the short and the split complex multipliers, and of the octant rotation
-  localparam int SHORT  = 3;
-  localparam int WIDE   = 4;
-  localparam int OCTANT = 3;
+  // Latency of the short and the split complex multipliers, and of the octant
+  // rotation. The recohere is split, but its last addition is taken by the word
+  // register, so it ends one cycle sooner.
+  localparam int SHORT    = 3;
+  localparam int WIDE     = 4;
+  localparam int OCTANT   = 3;
+  localparam int RECOHERE = WIDE - 1;
 
   // Cycles from the serializer to the kernel, and from there to the word registers
   localparam int TO_KERNEL = 16 * SUB + SHORT + 8 * SUB + SHORT + 4 * SUB + OCTANT;
-  localparam int TO_WORD   = 3 * SUB + 1 + OCTANT + 4 * SUB + WIDE + 8 * SUB + WIDE + 16 * SUB + WIDE;
+  localparam int TO_WORD   = 3 * SUB + 1 + OCTANT + 4 * SUB + WIDE + 8 * SUB + WIDE + 16 * SUB + RECOHERE;
 
   // Delay the input so that the kernel's first decision on a gate's centre
   // falls SLOT + 33 cycles after the slot start. A centre may arrive as late as
@@ -67,7 +70,7 @@ module pcd_notch #(
   localparam int AT_INVERSE3 = AT_INVERSE2 + OCTANT + 4 * SUB;
   localparam int AT_INVERSE4 = AT_INVERSE3 + WIDE + 8 * SUB;
   localparam int AT_RECOHERE = AT_INVERSE4 + WIDE + 16 * SUB;
-  localparam int AT_WORD     = AT_RECOHERE + WIDE;
+  localparam int AT_WORD     = AT_RECOHERE + RECOHERE;
 
   // Slots a gate's tag has moved down the tag chain when the kernel and the
   // word registers take it, one cycle before their windows open

@@ -244,11 +244,12 @@ module pcd_notch_stream #(
     .out_im (inverse4_im)
   );
 
-  // Recohere to the weak code
+  // Recohere to the weak code; the last addition feeds the word register
   pcd_cmul #(
-    .DATA_W (24),
-    .OUT_W  (24),
-    .SPLIT  (1'b1)
+    .DATA_W       (24),
+    .OUT_W        (24),
+    .SPLIT        (1'b1),
+    .REGISTER_SUM (1'b0)
   ) u_recohere (
     .clk             (clk),
     .in_re           (inverse4_re),

@@ -5,8 +5,8 @@ module pcd_notch_word #(
 ) (
   input  logic                   clk,
   input  logic                   high,
-  // Bits outside 20:5 are not read here, but they stay whole up to this
-  // register so that a rounding mode can take the place of the truncation
+  // The recohere sum comes straight from its last adder. Only bits 20:5 are
+  // read here, but every operand bit below them reaches this register.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic signed [IN_W-1:0] in_re,
   input  logic signed [IN_W-1:0] in_im,
@@ -16,7 +16,8 @@ module pcd_notch_word #(
 
   logic [31:0] sample;
 
-  // Truncate to 16 bits, the only place where weak samples lose precision
+  // Truncate to 16 bits, the only place where weak samples lose precision.
+  // The full recohere sum is formed here, so rounding can replace the truncation.
   assign sample = {in_im[20:5], in_re[20:5]};
 
   // Fill the even sub-gate half, then the odd one

@@ -45,6 +45,8 @@ module pcd_regs (
   logic        hit_table;
   logic        mapped;
   logic        read_only;
+  logic        locked;
+  logic        table_store;
   logic [4:0]  code_index;
   logic [3:0]  white_index;
   logic        table_clk;
@@ -103,12 +105,17 @@ module pcd_regs (
   assign mapped = hit_ctrl || hit_status || hit_satcnt || hit_frameerr || hit_segcnt || hit_table;
   assign read_only = hit_status || hit_segcnt;
 
+  // Refuse table writes while input is enabled or work is in flight, since the
+  // datapath reads the tables while it works
+  assign locked = hit_table && (enable || busy);
+  assign table_store = store && hit_table && !locked;
+
   // Clock the tables only for a write to them, and in reset. A simulator
   // applies an asynchronous reset on its falling edge only, so tables whose
   // reset is low from time zero would stay unset without a clock edge.
   pcd_clock_gate u_table_gate (
     .clk         (clk),
-    .enable      ((store && hit_table) || !rst_n),
+    .enable      (table_store || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (table_clk)
   );
@@ -217,7 +224,7 @@ module pcd_regs (
   always_ff @(posedge clk) begin
     if (start) begin
       rdata <= read_value;
-      err <= !mapped || (write && read_only);
+      err <= !mapped || (write && (read_only || locked));
     end
   end
 

@@ -7,7 +7,10 @@ module pcd_sched #(
   localparam int PHASE_W = $clog2(SLOT)
 ) (
   input  logic               clk,
+  // The assertion samples the reset too, which lint takes for a synchronous use
+  /* verilator lint_off SYNCASYNCNET */
   input  logic               rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   output logic [PHASE_W-1:0] phase,
 
@@ -239,5 +242,12 @@ module pcd_sched #(
   assign weak_data_gate = weak_gate;
 
   assign busy = ingress_busy | (|full) | (|parity_busy) | (entries != 4'd0);
+
+  // Hold the tag of the half until its last gate has taken it. The whitening
+  // takes a gate's tag with its first read data, three cycles after the read,
+  // and the next segment's tag can replace it from two cycles after the release.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !release_valid | !(strong_first_delay[0] | (strong_read_valid & (frame == 4'd0))))
+    else $error("pcd_sched: half released before its last gate took the tag");
 
 endmodule

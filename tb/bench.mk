@@ -4,7 +4,7 @@ BENCH_TOP ?= windhoek_pcd_tb
 BENCH_BUILD ?= build/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 7.692
-BENCH_RUNS ?= workload backpressure fifo apb framing fullscale reset_core reset_apb reset_both
+BENCH_RUNS ?= workload backpressure fifo apb framing fullscale reset_core reset_apb reset_both config reset_input
 BENCH_PLUSARGS ?=
 
 include tools/sim.mk

@@ -139,6 +139,7 @@ module windhoek_pcd_tb;
   int core_resets;
   bit core_checks;
   bit quiet_input;
+  bit closing;
   bit quiet_records;
   logic in_ready_seen;
   logic rec_valid_seen;
@@ -177,6 +178,7 @@ module windhoek_pcd_tb;
   // Throughput and latency
   longint segment_first_cycle [MAX_SEGMENTS];
   longint segment_last_cycle [MAX_SEGMENTS];
+  longint last_strong_cycle [MAX_SEGMENTS];
   longint worst_latency;
 
   // APB side
@@ -373,6 +375,7 @@ module windhoek_pcd_tb;
     core_resets = 0;
     core_checks = 0;
     quiet_input = 0;
+    closing = 0;
     quiet_records = 0;
     in_ready_seen = 0;
     rec_valid_seen = 0;
@@ -466,7 +469,7 @@ module windhoek_pcd_tb;
 
     // Check outputs that must stay low
     if (!rst_n || quiet_input)
-      if (in_ready !== 1'b0) fail(rst_n ? "in_ready high after a core reset before CTRL.enable was set"
+      if (in_ready !== 1'b0) fail(rst_n ? "in_ready high after a core reset or a dropped segment, before CTRL.enable was set"
                                         : "in_ready high while rst_n is low");
     if (!rst_n || quiet_records)
       if (rec_valid !== 1'b0) fail(rst_n ? "rec_valid high after a core reset with no segment sent"
@@ -481,6 +484,14 @@ module windhoek_pcd_tb;
     taken = !reset_hit && rec_ready && rec_valid_seen;
     if (accepted) beat_accepted();
     if (taken) record_taken(rec_data_seen);
+
+    // With the input disabled, a segment begun is finished and no other starts
+    if (closing && rst_n && !reset_hit) begin
+      bit mid_segment = ((stream_next - stream_base) % SEGMENT_BEATS) != 0;
+      if (in_ready !== mid_segment)
+        fail($sformatf("in_ready %b with CTRL.enable clear, %0d beats into a segment", in_ready,
+                       (stream_next - stream_base) % SEGMENT_BEATS));
+    end
 
     // Check that a record not taken is held
     if (!reset_hit && rec_valid_seen && !rec_ready)
@@ -573,6 +584,8 @@ module windhoek_pcd_tb;
                      record, record_text(record), expected, record_text(expected)));
     if (is_weak) weak_got++;
     else strong_got++;
+    if (!is_weak && strong_got % GATES == 0 && strong_got / GATES <= MAX_SEGMENTS)
+      last_strong_cycle[strong_got / GATES - 1] = cycle;
 
     // Note each finished segment
     while (segments_done < (strong_got < weak_got ? strong_got : weak_got) / GATES) begin
@@ -725,6 +738,7 @@ module windhoek_pcd_tb;
     int outcome;
     if (address[11:2] == 0 && data[0]) begin
       quiet_input = 0;
+      closing = 0;
       quiet_records = 0;
     end
     apb_access(1'b1, address, data, rdata, outcome);
@@ -809,6 +823,7 @@ module windhoek_pcd_tb;
     core_fall_time = $realtime;
     core_resets++;
     quiet_input = 1;
+    closing = 0;
     quiet_records = 1;
     stop_stream("rst_n asserted");
     #0.001;
@@ -889,6 +904,17 @@ module windhoek_pcd_tb;
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE segment_cycles %0d", segment_cycles);
     $display("FIGURE latency_cycles %0d", worst_latency);
+
+    // The first beat of segment m+2 takes the strong half, and its tag, of
+    // segment m. Report how long before m's last strong record that happens.
+    begin
+      longint lead = 0;
+      for (int k = 0; k + 2 < tag_count; k++)
+        if (k == 0 || last_strong_cycle[k] - segment_first_cycle[k + 2] < lead)
+          lead = last_strong_cycle[k] - segment_first_cycle[k + 2];
+      $display("[%0t] the tag of segment m+2 reaches the strong half at least %0d cycles before the last strong record of m leaves",
+               $realtime, lead);
+    end
     if (segment_cycles * LANES > 4096)
       fail($sformatf("throughput: %0d cycles per segment at %0d lanes, limit %0d", segment_cycles, LANES, 4096 / LANES));
     if (worst_latency * LANES > 8600)
@@ -918,7 +944,7 @@ module windhoek_pcd_tb;
           if (stream_next >= stream_end) break;
           apb_access(1'b1, CTRL, 32'h0, rdata, outcome);
           if (outcome != DONE) fail("write of 0 to CTRL ended with apb_slverr");
-          quiet_input = 1;
+          closing = 1;
           $display("[%0t] CTRL.enable cleared after %0d beats", $realtime, stream_next - stream_base);
           repeat (50 + test_random(1500)) @(negedge clk);
           write_register(CTRL, 32'h1);
@@ -1181,11 +1207,13 @@ module windhoek_pcd_tb;
     end
     case_clean = 0;
     // Every odd phase saturates a sample of full scale on both axes
+    write_register(CTRL, 32'h0);
     for (int p = 0; p < 32; p++) write_register(SCODE + 12'(4 * p), 32'(2 * p + 1));
     for (int p = 0; p < 32; p++) write_register(WCODE + 12'(4 * p), 32'd0);
     ready_mode = 0;
     gap_percent = 0;
     start_whole_case(CHECK_ORDER);
+    write_register(CTRL, 32'h1);
     wait_stream(8000);
     check_counters(case_segments + segments, 65535, 0, "after 65536 saturated samples");
   endtask
@@ -1342,7 +1370,8 @@ module windhoek_pcd_tb;
     check_counters(segments, case_satcnt, case_frameerr, "after presetn in traffic");
     wait_idle("after presetn in traffic");
 
-    // Cut writes of LEAK while idle
+    // Cut writes of LEAK while idle and disabled
+    write_register(CTRL, 32'h0);
     old_value = shadow[5];
     for (int offset = 0; offset < cycles; offset++) apb_reset_in_transfer(offset, 1'b1);
     write_register(LEAK, old_value);
@@ -1351,6 +1380,7 @@ module windhoek_pcd_tb;
     // The stream still matches
     start_stream(tag_count - 1, 1, CHECK_EXACT);
     ready_mode = 0;
+    write_register(CTRL, 32'h1);
     wait_stream(12000);
     expect_register(SEGCNT, 32'(segments + 1), "after presetn");
   endtask
@@ -1500,6 +1530,148 @@ module windhoek_pcd_tb;
     check_after_core_reset("after both resets in a transfer");
   endtask
 
+  // Table writes that must be refused, each read back unchanged
+  task automatic refuse_table_writes(input string why);
+    logic [11:0] targets [5];
+    targets = '{LEAK, SCODE + 12'(4 * test_random(32)), WCODE + 12'(4 * test_random(32)),
+                SWHITE + 12'(4 * test_random(16)), WWHITE + 12'(4 * test_random(16))};
+    foreach (targets[i]) begin
+      logic [11:0] address = targets[i];
+      expect_error(1'b1, address, ~shadow[address[11:2]]);
+      expect_register(address, shadow[address[11:2]], {"after a refused write ", why});
+    end
+    $display("[%0t] table writes %0s: apb_slverr, values unchanged", $realtime, why);
+  endtask
+
+  // Configuration writes refused while enabled or busy, and a drain by CTRL.enable
+  task automatic run_config();
+    bit busy;
+    int entries;
+    int segments = 0;
+    int frameerr = 0;
+    int into;
+    watchdog_cycles = 120000;
+    load_case("weather");
+    if (!case_clean || tag_count < 4) fail("case weather: needs four whole segments");
+    power_up();
+    ready_mode = 0;
+    gap_percent = 0;
+    program_case(1'b0);
+
+    // Enabled, with nothing in flight
+    write_register(CTRL, 32'h1);
+    read_status(busy, entries);
+    if (busy) fail("STATUS.busy set before any beat");
+    refuse_table_writes("while enabled and idle");
+
+    // Clear CTRL.enable in the middle of segment 1
+    start_stream(0, 3, CHECK_EXACT);
+    ready_random(100, 1000, 5, 20);
+    while (stream_next - stream_base < SEGMENT_BEATS + 1200) @(negedge clk);
+    refuse_table_writes("while enabled and streaming");
+    write_register(CTRL, 32'h0);
+    closing = 1;
+    into = stream_next - stream_base - SEGMENT_BEATS;
+    if (into <= 0 || into >= SEGMENT_BEATS) fail("CTRL.enable was not cleared inside segment 1");
+    $display("[%0t] CTRL.enable cleared %0d beats into segment 1", $realtime, into);
+    read_status(busy, entries);
+    if (!busy) fail("STATUS.busy clear in the middle of a segment");
+    refuse_table_writes("while disabled and busy");
+
+    // Segment 1 completes and drains; segment 2 never starts
+    stream_end = first_beat[2];
+    expect_count = 2 * GATES;
+    wait_stream(20000);
+    wait_idle("after clearing CTRL.enable in a segment");
+    segments += 2;
+    check_counters(segments, 0, frameerr, "after the drain");
+    closing = 0;
+
+    // An early in_first while disabled drops the partial segment and starts none
+    write_register(CTRL, 32'h1);
+    start_stream(2, 1, CHECK_EXACT);
+    expect_count = 0;
+    stream_end = first_beat[2] + 700;
+    wait_stream(2000);
+    write_register(CTRL, 32'h0);
+    if (in_ready !== 1'b1) fail("in_ready low in the middle of a segment with CTRL.enable clear");
+    start_stream(3, 1, CHECK_EXACT);
+    expect_count = 0;
+    stream_end = first_beat[3] + 1;
+    while (stream_next < stream_end) @(negedge clk);
+    quiet_input = 1;
+    repeat (400) @(negedge clk);
+    stream_on = 0;
+    frameerr++;
+    wait_idle("after an early in_first with CTRL.enable clear");
+    check_counters(segments, 0, frameerr, "after an early in_first with CTRL.enable clear");
+    $display("[%0t] early in_first with CTRL.enable clear: partial segment dropped, in_ready low", $realtime);
+
+    // Idle and disabled: config2 is accepted and streams bit-exactly
+    load_case("config2");
+    program_case(1'b0);
+    check_all_registers("after writing config2");
+    start_whole_case(CHECK_EXACT);
+    write_register(CTRL, 32'h1);
+    wait_stream(20000);
+    segments += case_segments;
+    wait_idle("after config2");
+    check_counters(segments, case_satcnt, frameerr + case_frameerr, "after config2");
+  endtask
+
+  // rst_n alone in the middle of a segment, with the source holding its place
+  task automatic run_reset_input();
+    int segment;
+    int position;
+    int dropped;
+    watchdog_cycles = 80000;
+    load_case("weather");
+    if (!case_clean || tag_count < 3) fail("case weather: needs three whole segments");
+    power_up();
+    ready_random(100, 1000, 5, 20);
+    gap_percent = 0;
+    program_case(1'b0);
+    segment = 1 + test_random(tag_count - 2);
+    start_stream(segment - 1, 2, CHECK_EXACT);
+    write_register(CTRL, 32'h1);
+    while (stream_next < first_beat[segment] + 1001) @(negedge clk);
+    #(test_random(100) * clk_ns / 100.0);
+    fork
+      core_reset_pulse(RESET_NS);
+      begin
+        // Keep offering the beat that was due when rst_n fell
+        #0.01;
+        position = stream_next;
+        stream_base = position;
+        stream_end = first_beat[segment + 1];
+        check_mode = CHECK_EXACT;
+        expect_count = 0;
+        strong_got = 0;
+        weak_got = 0;
+        segments_done = 0;
+        stream_on = 1;
+      end
+    join
+    dropped = first_beat[segment + 1] - position;
+    $display("[%0t] rst_n pulsed %0d beats into segment %0d; %0d beats left without in_first", $realtime,
+             position - first_beat[segment], segment, dropped);
+
+    // The configuration and enable come back once the reset has reached the
+    // APB side; the rest of the segment is dropped
+    repeat (6) @(negedge pclk);
+    program_case(1'b0);
+    check_counters(0, 0, 0, "after rst_n in a segment");
+    write_register(CTRL, 32'h1);
+    wait_stream(2000);
+    check_counters(0, 0, dropped, "after the rest of the interrupted segment");
+
+    // The next segment, with in_first, is processed bit-exactly
+    start_stream(segment + 1, 1, CHECK_EXACT);
+    wait_stream(12000);
+    wait_idle("after the segment that follows the reset");
+    check_counters(1, 0, dropped, "after the segment that follows the reset");
+  endtask
+
   // Main sequence
   initial begin
     #0.5;
@@ -1514,6 +1686,8 @@ module windhoek_pcd_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
+      "config": run_config();
+      "reset_input": run_reset_input();
       default: fail({"unknown test ", test_name});
     endcase
     $display("[%0t] test %0s done after %0d cycles, %0d beats, %0d records, %0d core resets, %0d APB resets",
