@@ -116,12 +116,98 @@ reserved entry is filled within ``SLOT + 64`` cycles whatever the other pass
 and ``rec_ready`` do, so no reservation waits on another and the passes
 cannot deadlock.
 
+Configuration tables
+--------------------
+
+Each configuration table is held beside the logic that reads it. The
+register block sits in the middle strip, and a table bus of 192 bits from
+there to a unit beyond an SRAM column would fill the column's channels,
+whose two mouths are the only way through. Only a narrow write bus (one
+strobe per table, a 5-bit index and the 32-bit write data) and a narrow
+read-back value from each table cross the columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Held in
+     - Strip
+     - Read by
+   * - ``SCODE``
+     - ``u_regs.u_scode``, copy in ``u_ingress.u_scode``
+     - middle, west
+     - ``u_notch``, ``u_ingress``
+   * - ``WCODE``
+     - ``u_regs.u_wcode``
+     - middle
+     - ``u_notch``
+   * - ``SWHITE``
+     - ``u_whiten_strong.u_coef``
+     - middle
+     - ``u_whiten_strong``
+   * - ``WWHITE``
+     - ``u_whiten_weak.u_coef``
+     - east
+     - ``u_whiten_weak``
+   * - ``LEAK``
+     - ``u_egress.u_leak``
+     - east
+     - ``u_egress``
+
+``SCODE`` is read both by the notch path in the middle strip and by the
+ingress in the west strip, behind the strong column. The ingress therefore
+holds its own copy, which takes every ``SCODE`` write and has the same reset
+as the copy in ``u_regs``, so the two are always equal. Reads of ``SCODE``
+return the copy in ``u_regs``.
+
+A write lands in the table in the cycle in which ``pcd_regs`` starts the
+request. A read takes the table's read-back value in the same cycle. It is
+combinational from the index, which is the request's word address and is
+held by ``pcd_apb`` from before the request until its end.
+
+Every table is a ``pcd_table #(ENTRIES, WIDTH, RESET)``. Its clock is gated
+by ``pcd_clock_gate`` and ticks only for a write and in reset, and the
+table resets asynchronously to ``RESET``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - Opens the clock gate during scan shift
+   * - ``write``
+     - in
+     - 1
+     - One-cycle strobe, already decoded from the address
+   * - ``index``, ``data``
+     - in
+     - log2(ENTRIES), WIDTH
+     - Entry written and its value
+   * - ``values``
+     - out
+     - ENTRIES x WIDTH
+     - All entries, entry 0 in the low bits
+   * - ``read_index``
+     - in
+     - log2(ENTRIES)
+     - Entry read back (1 bit when ``ENTRIES`` is 1)
+   * - ``read_data``
+     - out
+     - WIDTH
+     - Entry ``read_index``, combinational
+
 Unit ports
 ----------
 
 All units take ``clk`` and ``rst_n`` (the synchronized core reset, active
-low, asynchronous assertion). Buses below are packed, element 0 in the low
-bits. ``INFO_W`` is a parameter carried through a unit unchanged.
+low, asynchronous assertion). Units that hold a configuration table also
+take ``scan_en``. Buses below are packed, element 0 in the low bits.
+``INFO_W`` is a parameter carried through a unit unchanged.
 
 ``pcd_whiten #(LANES, INFO_W)``
 
@@ -148,10 +234,22 @@ bits. ``INFO_W`` is a parameter carried through a unit unchanged.
      - in
      - INFO_W
      - Held with ``in_first``
-   * - ``coef``
+   * - ``coef_write``
      - in
-     - 192
-     - ``W[r][c]`` in bits ``12(4r+c)+11 : 12(4r+c)``
+     - 1
+     - Write strobe of the trip's matrix
+   * - ``coef_index``, ``coef_data``
+     - in
+     - 4, 12
+     - Entry ``4r+c`` and the value of ``W[r][c]``
+   * - ``coef_read_index``
+     - in
+     - 4
+     - Entry ``4r+c`` read back
+   * - ``coef_read_data``
+     - out
+     - 12
+     - ``W[r][c]`` of ``coef_read_index``, combinational
    * - ``out_valid``
      - out
      - 1
@@ -294,7 +392,16 @@ table write while ``enable`` or ``busy`` is set. ``pcd_apb`` synchronizes
 core reset level ``core_rst_n``; while the latter is low, it ends every
 access with ``apb_slverr`` and drops ``req``.
 
-``pcd_regs`` outputs: ``enable``, ``scode``, ``wcode`` (192 each),
-``swhite``, ``wwhite`` (192 each, ``coef`` layout), ``leak_a0``,
-``leak_a1`` (16 each). Inputs: ``busy``, ``entries`` (4), ``sat_inc``
-(2, samples clamped this cycle), ``frame_err`` (1), ``seg_done`` (1).
+``pcd_regs`` outputs: ``enable``, ``scode``, ``wcode`` (192 each, code
+phase of pulse ``p`` in bits ``6p+5 : 6p``), the write strobes
+``scode_write``, ``swhite_write``, ``wwhite_write`` and ``leak_write``,
+``table_index`` (5, address bits 6:2) and ``table_data`` (32, the write
+data). Inputs: ``swhite_read``, ``wwhite_read`` (12 each, entry
+``table_index[3:0]``), ``leak_value`` (32), ``busy``, ``entries`` (4),
+``sat_inc`` (2, samples clamped this cycle), ``frame_err`` (1),
+``seg_done`` (1).
+
+``pcd_ingress`` takes the ``SCODE`` writes on ``code_write``,
+``code_index`` (5) and ``code_data`` (6). ``pcd_egress`` takes ``LEAK``
+writes on ``leak_write`` and ``leak_data`` (32), and gives the register
+back on ``leak_value`` (32): ``a0`` in bits 15:0, ``a1`` in bits 31:16.

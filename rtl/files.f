@@ -1,6 +1,7 @@
 rtl/pcd_sync.sv
 rtl/pcd_reset_sync.sv
 rtl/pcd_clock_gate.sv
+rtl/pcd_table.sv
 rtl/pcd_sram_512x64.sv
 rtl/pcd_sram_256x32.sv
 rtl/pcd_apb.sv

@@ -3,6 +3,7 @@
 module pcd_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        strong_valid,
   input  logic [21:0] strong_r0,
@@ -24,8 +25,9 @@ module pcd_egress (
   input  logic [1:0]  moment_index,
   input  logic [21:0] moment_word,
 
-  input  logic [15:0] leak_a0,
-  input  logic [15:0] leak_a1,
+  input  logic        leak_write,
+  input  logic [31:0] leak_data,
+  output logic [31:0] leak_value,
 
   input  logic        strong_reserve,
   input  logic        weak_reserve,
@@ -40,6 +42,8 @@ module pcd_egress (
 
   localparam int DEPTH = 7;
 
+  logic [15:0]        leak_a0;
+  logic [15:0]        leak_a1;
   logic               product_valid;
   logic [1:0]         product_index;
   logic signed [30:0] product_high;
@@ -73,6 +77,29 @@ module pcd_egress (
   logic [95:0]        new_record;
   logic [95:0]        head_record;
   logic               push;
+
+  // Hold the leakage fractions beside their multiplier
+  pcd_table #(
+    .ENTRIES (1),
+    .WIDTH   (32),
+    .RESET   ('0)
+  ) u_leak (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write      (leak_write),
+    .index      (1'b0),
+    .data       (leak_data),
+    .values     (leak_value),
+    .read_index (1'b0),
+    // One entry needs no read port
+    /* verilator lint_off PINCONNECTEMPTY */
+    .read_data  ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  assign leak_a0 = leak_value[15:0];
+  assign leak_a1 = leak_value[31:16];
 
   // Multiply a strong sum by its leakage fraction, coefficient bytes apart
   always_ff @(posedge clk) begin

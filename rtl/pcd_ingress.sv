@@ -5,6 +5,7 @@ module pcd_ingress #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                in_valid,
   output logic                in_ready,
@@ -13,7 +14,9 @@ module pcd_ingress #(
   input  logic [15:0]         in_tag,
 
   input  logic                enable,
-  input  logic [191:0]        scode,
+  input  logic                code_write,
+  input  logic [4:0]          code_index,
+  input  logic [5:0]          code_data,
 
   input  logic                release_valid,
   input  logic                release_half,
@@ -152,9 +155,29 @@ module pcd_ingress #(
     data_1 <= in_data;
   end
 
-  // Look up the strong code phasor of the pulse
+  // Look up the strong code of the pulse in a copy of SCODE. The register
+  // block keeps the table of record, but the strong column lies between it
+  // and the ingress, so a 192-bit bus from there would fill the channels.
   assign pulse_1 = index_1[BEAT_W-1 -: 5];
-  assign code = scode[6*pulse_1 +: 6];
+
+  pcd_table #(
+    .ENTRIES (32),
+    .WIDTH   (6),
+    .RESET   ('0)
+  ) u_scode (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write      (code_write),
+    .index      (code_index),
+    .data       (code_data),
+    // The lookup takes the read port, so the packed entries stay unused
+    /* verilator lint_off PINCONNECTEMPTY */
+    .values     (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .read_index (pulse_1),
+    .read_data  (code)
+  );
 
   // Hold cos, cos + sin and cos - sin for the three-multiply product
   always_comb begin

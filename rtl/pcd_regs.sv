@@ -16,10 +16,15 @@ module pcd_regs (
   output logic         enable,
   output logic [191:0] scode,
   output logic [191:0] wcode,
-  output logic [191:0] swhite,
-  output logic [191:0] wwhite,
-  output logic [15:0]  leak_a0,
-  output logic [15:0]  leak_a1,
+  output logic         scode_write,
+  output logic         swhite_write,
+  output logic         wwhite_write,
+  output logic         leak_write,
+  output logic [4:0]   table_index,
+  output logic [31:0]  table_data,
+  input  logic [11:0]  swhite_read,
+  input  logic [11:0]  wwhite_read,
+  input  logic [31:0]  leak_value,
 
   input  logic         busy,
   input  logic [3:0]   entries,
@@ -47,13 +52,9 @@ module pcd_regs (
   logic        read_only;
   logic        locked;
   logic        table_store;
-  logic [4:0]  code_index;
-  logic [3:0]  white_index;
-  logic        table_clk;
-  logic [5:0]  scode_table [32];
-  logic [5:0]  wcode_table [32];
-  logic [11:0] swhite_table [16];
-  logic [11:0] wwhite_table [16];
+  logic        wcode_write;
+  logic [5:0]  scode_read;
+  logic [5:0]  wcode_read;
   logic [15:0] satcnt;
   logic [15:0] frameerr;
   logic [15:0] segcnt;
@@ -98,71 +99,62 @@ module pcd_regs (
   assign hit_wcode = (addr[11:7] == 5'h03);
   assign hit_swhite = (addr[11:6] == 6'h08);
   assign hit_wwhite = (addr[11:6] == 6'h09);
-  assign code_index = addr[6:2];
-  assign white_index = addr[5:2];
 
   assign hit_table = hit_leak || hit_scode || hit_wcode || hit_swhite || hit_wwhite;
   assign mapped = hit_ctrl || hit_status || hit_satcnt || hit_frameerr || hit_segcnt || hit_table;
   assign read_only = hit_status || hit_segcnt;
+
+  // Index the tables by the word address. Every table reads back
+  // combinationally into the answer of the start cycle, which holds because
+  // the bridge keeps the address from before the request until its end.
+  assign table_index = addr[6:2];
+  assign table_data = wdata;
 
   // Refuse table writes while input is enabled or work is in flight, since the
   // datapath reads the tables while it works
   assign locked = hit_table && (enable || busy);
   assign table_store = store && hit_table && !locked;
 
-  // Clock the tables only for a write to them, and in reset. A simulator
-  // applies an asynchronous reset on its falling edge only, so tables whose
-  // reset is low from time zero would stay unset without a clock edge.
-  pcd_clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (table_store || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (table_clk)
+  // Strobe the table writes
+  assign scode_write = table_store && hit_scode;
+  assign wcode_write = table_store && hit_wcode;
+  assign swhite_write = table_store && hit_swhite;
+  assign wwhite_write = table_store && hit_wwhite;
+  assign leak_write = table_store && hit_leak;
+
+  // Hold both code tables for the notch path. The ingress holds a copy of
+  // the strong one, written by the same strobe.
+  pcd_table #(
+    .ENTRIES (32),
+    .WIDTH   (6),
+    .RESET   ('0)
+  ) u_scode (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write      (scode_write),
+    .index      (table_index),
+    .data       (wdata[5:0]),
+    .values     (scode),
+    .read_index (table_index),
+    .read_data  (scode_read)
   );
 
-  // Write the tables; the gated clock ticks only in a table write
-  always_ff @(posedge table_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      leak_a0 <= '0;
-      leak_a1 <= '0;
-      for (int entry = 0; entry < 32; entry++) begin
-        scode_table[entry] <= '0;
-        wcode_table[entry] <= '0;
-      end
-      for (int entry = 0; entry < 16; entry++) begin
-        swhite_table[entry] <= (entry % 5 == 0) ? 12'd1024 : 12'd0;
-        wwhite_table[entry] <= (entry % 5 == 0) ? 12'd1024 : 12'd0;
-      end
-    end else begin
-      if (hit_leak) begin
-        leak_a0 <= wdata[15:0];
-        leak_a1 <= wdata[31:16];
-      end
-      if (hit_scode) begin
-        scode_table[code_index] <= wdata[5:0];
-      end
-      if (hit_wcode) begin
-        wcode_table[code_index] <= wdata[5:0];
-      end
-      if (hit_swhite) begin
-        swhite_table[white_index] <= wdata[11:0];
-      end
-      if (hit_wwhite) begin
-        wwhite_table[white_index] <= wdata[11:0];
-      end
-    end
-  end
-
-  // Pack the tables for the datapath
-  for (genvar entry = 0; entry < 32; entry++) begin : g_code
-    assign scode[6*entry +: 6] = scode_table[entry];
-    assign wcode[6*entry +: 6] = wcode_table[entry];
-  end
-
-  for (genvar entry = 0; entry < 16; entry++) begin : g_white
-    assign swhite[12*entry +: 12] = swhite_table[entry];
-    assign wwhite[12*entry +: 12] = wwhite_table[entry];
-  end
+  pcd_table #(
+    .ENTRIES (32),
+    .WIDTH   (6),
+    .RESET   ('0)
+  ) u_wcode (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write      (wcode_write),
+    .index      (table_index),
+    .data       (wdata[5:0]),
+    .values     (wcode),
+    .read_index (table_index),
+    .read_data  (wcode_read)
+  );
 
   // Count events; a clearing write keeps the events of its own cycle
   assign satcnt_sum = 17'(store && hit_satcnt ? 16'd0 : satcnt) + 17'(sat_inc);
@@ -204,19 +196,19 @@ module pcd_regs (
       read_value[15:0] = segcnt;
     end
     if (hit_leak) begin
-      read_value = {leak_a1, leak_a0};
+      read_value = leak_value;
     end
     if (hit_scode) begin
-      read_value[5:0] = scode_table[code_index];
+      read_value[5:0] = scode_read;
     end
     if (hit_wcode) begin
-      read_value[5:0] = wcode_table[code_index];
+      read_value[5:0] = wcode_read;
     end
     if (hit_swhite) begin
-      read_value[11:0] = swhite_table[white_index];
+      read_value[11:0] = swhite_read;
     end
     if (hit_wwhite) begin
-      read_value[11:0] = wwhite_table[white_index];
+      read_value[11:0] = wwhite_read;
     end
   end
 

@@ -6,13 +6,19 @@ module pcd_whiten #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                in_valid,
   input  logic                in_first,
   input  logic                in_last,
   input  logic [255:0]        in_words,
   input  logic [INFO_W-1:0]   in_info,
-  input  logic [191:0]        coef,
+
+  input  logic                coef_write,
+  input  logic [3:0]          coef_index,
+  input  logic [11:0]         coef_data,
+  input  logic [3:0]          coef_read_index,
+  output logic [11:0]         coef_read_data,
 
   output logic                out_valid,
   output logic                out_first,
@@ -28,7 +34,10 @@ module pcd_whiten #(
   localparam int STEP_W = (LANES == 1) ? 3 : 2;
   localparam logic [STEP_W-1:0] LAST_STEP = STEP_W'(STEPS - 1);
   localparam logic [STEP_W-1:0] SWAP_STEP = STEP_W'(STEPS / 2 - 1);
+  localparam logic [191:0] IDENTITY = {12'd1024, {4{12'd0}}, 12'd1024, {4{12'd0}},
+                                       12'd1024, {4{12'd0}}, 12'd1024};
 
+  logic [191:0]        coef;
   logic                strobe_valid;
   logic                strobe_first;
   logic                strobe_last;
@@ -53,6 +62,23 @@ module pcd_whiten #(
   logic [1:0]          scaled_sub;
   logic [32*LANES-1:0] clamped_samples;
   logic [2*LANES-1:0]  clamped;
+
+  // Hold the matrix beside the multipliers
+  pcd_table #(
+    .ENTRIES (16),
+    .WIDTH   (12),
+    .RESET   (IDENTITY)
+  ) u_coef (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write      (coef_write),
+    .index      (coef_index),
+    .data       (coef_data),
+    .values     (coef),
+    .read_index (coef_read_index),
+    .read_data  (coef_read_data)
+  );
 
   // Clamp a rounded sum to 16 bits, flag in bit 16
   function automatic logic [16:0] clamp(input logic [19:0] value);

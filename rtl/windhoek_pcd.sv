@@ -60,10 +60,15 @@ module windhoek_pcd #(
   logic                     enable;
   logic [191:0]             scode;
   logic [191:0]             wcode;
-  logic [191:0]             swhite;
-  logic [191:0]             wwhite;
-  logic [15:0]              leak_a0;
-  logic [15:0]              leak_a1;
+  logic                     scode_write;
+  logic                     swhite_write;
+  logic                     wwhite_write;
+  logic                     leak_write;
+  logic [4:0]               table_index;
+  logic [31:0]              table_data;
+  logic [11:0]              swhite_read;
+  logic [11:0]              wwhite_read;
+  logic [31:0]              leak_value;
   logic                     busy;
   logic [3:0]               entries;
   logic [1:0]               sat_inc;
@@ -196,28 +201,33 @@ module windhoek_pcd #(
   );
 
   pcd_regs u_regs (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .req       (bus_req),
-    .addr      (bus_addr),
-    .wdata     (bus_wdata),
-    .write     (bus_write),
-    .ack       (bus_ack),
-    .rdata     (bus_rdata),
-    .err       (bus_err),
-    .enable    (enable),
-    .scode     (scode),
-    .wcode     (wcode),
-    .swhite    (swhite),
-    .wwhite    (wwhite),
-    .leak_a0   (leak_a0),
-    .leak_a1   (leak_a1),
-    .busy      (busy),
-    .entries   (entries),
-    .sat_inc   (sat_inc),
-    .frame_err (frame_err),
-    .seg_done  (seg_done)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .req          (bus_req),
+    .addr         (bus_addr),
+    .wdata        (bus_wdata),
+    .write        (bus_write),
+    .ack          (bus_ack),
+    .rdata        (bus_rdata),
+    .err          (bus_err),
+    .enable       (enable),
+    .scode        (scode),
+    .wcode        (wcode),
+    .scode_write  (scode_write),
+    .swhite_write (swhite_write),
+    .wwhite_write (wwhite_write),
+    .leak_write   (leak_write),
+    .table_index  (table_index),
+    .table_data   (table_data),
+    .swhite_read  (swhite_read),
+    .wwhite_read  (wwhite_read),
+    .leak_value   (leak_value),
+    .busy         (busy),
+    .entries      (entries),
+    .sat_inc      (sat_inc),
+    .frame_err    (frame_err),
+    .seg_done     (seg_done)
   );
 
   pcd_ingress #(
@@ -225,13 +235,16 @@ module windhoek_pcd #(
   ) u_ingress (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_data       (in_data),
     .in_first      (in_first),
     .in_tag        (in_tag),
     .enable        (enable),
-    .scode         (scode),
+    .code_write    (scode_write),
+    .code_index    (table_index),
+    .code_data     (table_data[5:0]),
     .release_valid (release_valid),
     .release_half  (release_half),
     .full_valid    (full_valid),
@@ -308,22 +321,27 @@ module windhoek_pcd #(
     .LANES  (LANES),
     .INFO_W (STRONG_INFO_W)
   ) u_whiten_strong (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .in_valid    (strong_data_valid),
-    .in_first    (strong_data_first),
-    .in_last     (strong_data_last),
-    .in_words    (strong_words),
-    .in_info     ({strong_data_tag, strong_data_gate, strong_data_half}),
-    .coef        (swhite),
-    .out_valid   (strong_white_valid),
-    .out_first   (strong_white_first),
-    .out_last    (strong_white_last),
-    .out_pulse   (strong_white_pulse),
-    .out_sub     (strong_white_sub),
-    .out_samples (strong_white_samples),
-    .out_sat     (strong_white_sat),
-    .out_info    (strong_white_info)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .in_valid        (strong_data_valid),
+    .in_first        (strong_data_first),
+    .in_last         (strong_data_last),
+    .in_words        (strong_words),
+    .in_info         ({strong_data_tag, strong_data_gate, strong_data_half}),
+    .coef_write      (swhite_write),
+    .coef_index      (table_index[3:0]),
+    .coef_data       (table_data[11:0]),
+    .coef_read_index (table_index[3:0]),
+    .coef_read_data  (swhite_read),
+    .out_valid       (strong_white_valid),
+    .out_first       (strong_white_first),
+    .out_last        (strong_white_last),
+    .out_pulse       (strong_white_pulse),
+    .out_sub         (strong_white_sub),
+    .out_samples     (strong_white_samples),
+    .out_sat         (strong_white_sat),
+    .out_info        (strong_white_info)
   );
 
   pcd_lag #(
@@ -414,22 +432,27 @@ module windhoek_pcd #(
     .LANES  (LANES),
     .INFO_W (WEAK_INFO_W)
   ) u_whiten_weak (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .in_valid    (weak_data_valid),
-    .in_first    (weak_data_first),
-    .in_last     (weak_data_last),
-    .in_words    (weak_words),
-    .in_info     (weak_data_gate),
-    .coef        (wwhite),
-    .out_valid   (weak_white_valid),
-    .out_first   (weak_white_first),
-    .out_last    (weak_white_last),
-    .out_pulse   (weak_white_pulse),
-    .out_sub     (weak_white_sub),
-    .out_samples (weak_white_samples),
-    .out_sat     (weak_white_sat),
-    .out_info    (weak_white_info)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .in_valid        (weak_data_valid),
+    .in_first        (weak_data_first),
+    .in_last         (weak_data_last),
+    .in_words        (weak_words),
+    .in_info         (weak_data_gate),
+    .coef_write      (wwhite_write),
+    .coef_index      (table_index[3:0]),
+    .coef_data       (table_data[11:0]),
+    .coef_read_index (table_index[3:0]),
+    .coef_read_data  (wwhite_read),
+    .out_valid       (weak_white_valid),
+    .out_first       (weak_white_first),
+    .out_last        (weak_white_last),
+    .out_pulse       (weak_white_pulse),
+    .out_sub         (weak_white_sub),
+    .out_samples     (weak_white_samples),
+    .out_sat         (weak_white_sat),
+    .out_info        (weak_white_info)
   );
 
   pcd_lag #(
@@ -477,6 +500,7 @@ module windhoek_pcd #(
   pcd_egress u_egress (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .strong_valid   (strong_valid),
     .strong_r0      (strong_r0),
     .strong_r1_re   (strong_r1_re),
@@ -494,8 +518,9 @@ module windhoek_pcd #(
     .moment_valid   (moment_valid),
     .moment_index   (moment_index),
     .moment_word    (moment_word),
-    .leak_a0        (leak_a0),
-    .leak_a1        (leak_a1),
+    .leak_write     (leak_write),
+    .leak_data      (table_data),
+    .leak_value     (leak_value),
     .strong_reserve (strong_reserve),
     .weak_reserve   (weak_reserve),
     .can_reserve    (can_reserve),
