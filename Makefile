@@ -16,7 +16,7 @@ FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD)
 RTL_FILES = $(if $(wildcard rtl/files.f),$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' rtl/files.f | grep -v -e '^[+-]' -e '^[[:space:]]*$$'))
 BLOCK_SETUP = flow/$(TOP)/setup.tcl flow/lib/common.tcl constraints/$(TOP)_func.sdc
 
-.PHONY: all synth units floorplan pdn place cts route picture early check check-test equiv clean FORCE
+.PHONY: all synth units floorplan pdn place cts route final gds views signoff clock-report-routed picture early check check-test equiv clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each .sum file is
@@ -77,19 +77,74 @@ $(BUILD)/sums/route.sum: $(BUILD)/5_cts.odb $(BLOCK_SETUP) flow/lib/route.tcl fl
 $(BUILD)/6_route.odb: $(BUILD)/sums/route.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/6_route.log flow/lib/route.tcl > /dev/null
 
+# Each stage writes its DEF beside its database, and the final stage its netlist
+$(BUILD)/%.def: $(BUILD)/%.odb
+	@test -f $@
+$(BUILD)/6_final.v: $(BUILD)/6_final.odb
+	@test -f $@
+
+# Repair on the routed database
+final: $(BUILD)/6_final.odb
+$(BUILD)/sums/final.sum: $(BUILD)/6_route.odb $(BLOCK_SETUP) flow/lib/final.tcl flow/$(TOP)/final.tcl flow/$(TOP)/sram.tcl FORCE
+	$(call content_sum,)
+$(BUILD)/6_final.odb: $(BUILD)/sums/final.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/6_final.log flow/lib/final.tcl > /dev/null
+
+# GDS: the final DEF with the kit's cell and SRAM layouts merged in
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach sram,512x64 256x32,$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(sram)_c2_bm_bist.lef)
+GDS_LAYOUTS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach sram,512x64 256x32,$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_$(sram)_c2_bm_bist.gds)
+comma = ,
+empty =
+space = $(empty) $(empty)
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/merge_gds.py
+	klayout -b -r scripts/merge_gds.py -rd routed=$(BUILD)/6_final.def -rd out=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
+		-rd lefs=$(subst $(space),$(comma),$(GDS_LEFS)) -rd layouts=$(subst $(space),$(comma),$(GDS_LAYOUTS)) \
+		> $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@grep "merge_gds:" $(BUILD)/logs/gds.log | tail -1
+
+# Hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC
+views: $(BUILD)/6_final.gds
+	$(FLOW_ENV) VIEW_CORNER=slow $(PNR_RUN) -log $(BUILD)/logs/views_slow.log flow/lib/views.tcl > /dev/null
+	$(FLOW_ENV) VIEW_CORNER=fast $(PNR_RUN) -log $(BUILD)/logs/views_fast.log flow/lib/views.tcl > /dev/null
+	cp $(BUILD)/6_final.gds $(BUILD)/views/$(TOP).gds
+	@ls $(BUILD)/views
+
+# The whole sign-off, and the project's own checks of the routed layout
+signoff: final gds check-routed scan scan-test xreset xreset-netlist clock-report-routed
+	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt signoff/pending
+	python3 scripts/check_slack.py $(BUILD)/reports/6_final_figures.txt signoff/pending
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)
+
+# Clock tree report of the routed layout
+clock-report-routed:
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD)/6_final.def
+
 # Placed picture, drawn by OpenROAD from the DEF
-picture: doc/placed.png
+picture: doc/placed.png doc/routed.png
 $(BUILD)/sums/picture.sum: $(BUILD)/4_place.def flow/lib/picture.tcl FORCE
 	$(call content_sum,)
 doc/placed.png: $(BUILD)/sums/picture.sum
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_BLOCK=flow/$(TOP) PICTURE_DEF=$(BUILD)/4_place.def \
 		PICTURE_FILE=$(abspath $@) openroad -exit -no_init -no_splash -threads $(THREADS) flow/lib/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+$(BUILD)/sums/routed_picture.sum: $(BUILD)/6_final.def flow/lib/picture.tcl FORCE
+	$(call content_sum,)
+doc/routed.png: $(BUILD)/sums/routed_picture.sum
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_BLOCK=flow/$(TOP) PICTURE_DEF=$(BUILD)/6_final.def PICTURE_WIRES=1 \
+		PICTURE_FILE=$(abspath $@) openroad -exit -no_init -no_splash -threads $(THREADS) flow/lib/picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
 
 # Floorplan targets held on the floorplan and on the placed design
 CHECK_RUN = FLOW_BLOCK=flow/$(TOP) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 check: $(BUILD)/2_floorplan.def $(BUILD)/4_place.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def CHECK_REPORT=$(BUILD)/reports/check_floorplan.txt $(CHECK_RUN)
 	CHECK_STAGE=placed CHECK_DEF=$(BUILD)/4_place.def CHECK_REPORT=$(BUILD)/reports/check_place.txt $(CHECK_RUN)
+
+# The same targets on the routed database
+check-routed: $(BUILD)/6_final.odb
+	CHECK_STAGE=routed CHECK_DEF=$(BUILD)/6_final.def CHECK_REPORT=$(BUILD)/reports/check_routed.txt $(CHECK_RUN)
 
 # The check must fail on a floorplan that breaks its targets
 check-test:
@@ -111,11 +166,13 @@ early: $(BUILD)/4_place.def
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS = $(foreach sram,512x64 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
-equiv: $(BUILD)/1_synth.v
+# The scan outputs are left out of both sides: the RTL ties them low, and the layout stitches the chains to them.
+EQUIV_NETLIST ?= $(BUILD)/6_final.v
+equiv: $(EQUIV_NETLIST)
 	@mkdir -p $(BUILD)/equiv/in
 	$(SYNTH_REFERENCE) -G LANES=$(LANES) -f rtl/files.f $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
-		-o $(BUILD)/equiv/in/reference.v > $(BUILD)/logs/reference.log 2>&1
-	cp $(BUILD)/1_synth.v $(BUILD)/equiv/in/netlist.v
+		--remove-port scan_out -o $(BUILD)/equiv/in/reference.v > $(BUILD)/logs/reference.log 2>&1
+	python3 scripts/drop_output.py scan_out $(EQUIV_NETLIST) $(BUILD)/equiv/in/netlist.v
 	cp $(CELL_LIB) $(BUILD)/equiv/in/cells.lib
 	cp $(SRAM_LIBS) $(BUILD)/equiv/in/
 	rm -rf $(BUILD)/equiv/in/stages && cp -r $(BUILD)/stages $(BUILD)/equiv/in/stages
@@ -128,8 +185,8 @@ clean:
 
 FORCE:
 
-# Continuous integration: model, bench, coverage, mutants, and the flow to the clock tree
-.PHONY: ci ci-model ci-bench ci-flow check-slack-test
+# Continuous integration: model, bench, coverage, mutants, and the flow through detailed routing
+.PHONY: ci ci-model ci-bench ci-flow check-slack-test check-route-test check-routed
 ci: ci-model ci-bench ci-flow
 	@echo "ci: all steps passed"
 
@@ -139,9 +196,18 @@ ci-model:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_front
 
-ci-flow: cts check-test check equiv early check-slack-test
+ci-flow: final gds check-test check check-routed early equiv check-slack-test check-route-test scan scan-test \
+		xreset xreset-test
 	python3 scripts/check_slack.py $(BUILD)/reports/4_place_figures.txt signoff/pending setup
 	python3 scripts/check_slack.py $(BUILD)/reports/5_cts_figures.txt signoff/pending
+	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt signoff/pending
+	python3 scripts/check_slack.py $(BUILD)/reports/6_final_figures.txt signoff/pending
+
+# The routing check must fail on a stage that leaves router markers
+check-route-test:
+	@if python3 scripts/check_route.py tests/cases/route_bad/6_route_counts.txt /dev/null > /dev/null; then \
+		echo "check_route passed router markers"; exit 1; fi
+	@echo "check_route fails on the bad counts, as it must"
 
 # The slack check must fail on a stage that misses setup
 check-slack-test:

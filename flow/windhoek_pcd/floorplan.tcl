@@ -151,15 +151,16 @@ set least_middle [expr {max(($need_middle - $extra_middle) / $core_height, $mome
 set least_east [expr {max(($need_east - $extra_east) / $core_height, $keepout_width + $keepout_corridor)}]
 set spare [expr {$core_width - 2.0 * $column_width - $least_west - $least_middle - $least_east}]
 
-# Share what is left by logic area; a shortfall goes to the west and middle strips, as the east one holds the keep-out
+# Share what is left by logic area; a shortfall goes to the middle strip alone
+# The east strip holds the keep-out, and every wire of the west strip runs north-south along the column, while the
+# middle strip can use the channel halves beside it.
 if {$spare >= 0} {
     set need_all [expr {$need_west + $need_middle + $need_east}]
     set west_width [snap [expr {$least_west + $spare * $need_west / $need_all}] $site_width]
     set east_width [expr {$site_width * ceil(($least_east + $spare * $need_east / $need_all) / $site_width)}]
 } else {
     flow_note [format "strips are %.1f um short of the density limit" [expr {-$spare}]]
-    set need_all [expr {$need_west + $need_middle}]
-    set west_width [snap [expr {$least_west + $spare * $need_west / $need_all}] $site_width]
+    set west_width [expr {$site_width * ceil($least_west / $site_width)}]
     set east_width [expr {$site_width * ceil($least_east / $site_width)}]
 }
 set middle_width [expr {$core_width - 2.0 * $column_width - $west_width - $east_width}]
@@ -274,6 +275,15 @@ create_blockage -region $keepout
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     create_obstruction -region $keepout -layer $layer
 }
+
+# Thin out the corridor beside the keep-out and a band above its corner
+# The east mouth of the weak column's lowest channel opens into the corridor, and all of its wires turn north
+# around the keep-out's corner; full rows there left the router's worst knot.
+set corridor_x0 [expr {$weak_x + $big_width + $sram_halo}]
+create_blockage -region [list $corridor_x0 $core_y0 $keep_x0 [expr {$keep_y1 + $corner_band}]] \
+    -max_density $back_gap_density
+create_blockage -region [list $keep_x0 $keep_y1 [expr {$keep_x0 + $corner_band_width}] \
+    [expr {$keep_y1 + $corner_band}]] -max_density $back_gap_density
 
 # Keep the outer halves of the channels for the bank registers
 # The halves next to the middle strip stay open to its transform storage.

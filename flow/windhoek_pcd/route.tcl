@@ -6,7 +6,14 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-global_route -congestion_report_file $report_dir/6_congestion.rpt
+# Route globally, and count the crowded gcells that are left
+# An overflow does not stop the stage; the count goes into the stage's figures, which CI holds to the pending list.
+global_route -allow_congestion -congestion_report_file $report_dir/6_congestion.rpt
+set report [open $report_dir/6_congestion.rpt]
+set crowded [regexp -all -line {^violation type:} [read $report]]
+close $report
+flow_note "route: $crowded crowded gcells after global routing"
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -24,6 +31,15 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # Signals stay on Metal1 to Metal5; TopMetal1 and TopMetal2 carry the power grid alone
-detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 64 \
+set droute_time_limit 5400
+detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 64 -droute_time_limit $droute_time_limit \
     -bottom_routing_layer Metal1 -top_routing_layer Metal5
+
+# Mend what the router left, then count markers and faults of the wiring
+set markers [finish_route]
+set faults [check_wiring]
 check_antennas
+set out [open $report_dir/6_route_counts.txt w]
+puts $out "6_route crowded gcells $crowded, router markers $markers, wiring faults $faults"
+close $out
+flow_note "route: $crowded crowded gcells, $markers router markers, $faults wiring faults"

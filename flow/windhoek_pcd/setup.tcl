@@ -28,10 +28,11 @@ foreach master $sram_masters {
 }
 
 # Cells kept out of placement and repair
-# Clock gates come only from the RTL wrapper, scan flops only from the swap, and delay cells only from hold repair.
+# Clock gates come only from the RTL wrapper, scan flops only from the swap. Delay cells stay free for
+# hold repair: one of them gives twice the delay of a buffer for its area, so the SRAM inputs need fewer cells.
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-    sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+    sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
 }
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
@@ -53,13 +54,16 @@ set keepout_width 400.0
 set keepout_height 300.0
 # Routing corridor between the weak column's east mouths and the keep-out
 set keepout_corridor 60.0
+# Band above the keep-out's corner kept thin for the wires that turn there, height and width
+set corner_band 60.0
+set corner_band_width 120.0
 set channel_min 80.0
 set channel_max 110.0
 set sram_halo 3.0
 # Most cell density, in percent, in the rows between the backs of two pairs
 set back_gap_density 30
-# The west strip keeps room for the input ports' buffers and the clock entry
-set west_least_width 60.0
+# The west strip carries the ingress's write bus to four channel mouths, about 160 wires across any row
+set west_least_width 70.0
 
 # Units of each strip; the cubes' bank registers go to the channels
 set west_units {u_ingress}
@@ -88,6 +92,8 @@ set scan_twins {
 set strip_fences 1
 set place_density 0.70
 set hold_margin 0.1
+# Hold margin on extracted wires, where the slow corner's SRAM input holds are exact
+set routed_hold_margin 0.05
 set setup_margin 0.0
 
 # Clock tree
