@@ -276,15 +276,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     create_obstruction -region $keepout -layer $layer
 }
 
-# Thin out the corridor beside the keep-out and a band above its corner
-# The east mouth of the weak column's lowest channel opens into the corridor, and all of its wires turn north
-# around the keep-out's corner; full rows there left the router's worst knot.
-set corridor_x0 [expr {$weak_x + $big_width + $sram_halo}]
-create_blockage -region [list $corridor_x0 $core_y0 $keep_x0 [expr {$keep_y1 + $corner_band}]] \
-    -max_density $back_gap_density
-create_blockage -region [list $keep_x0 $keep_y1 [expr {$keep_x0 + $corner_band_width}] \
-    [expr {$keep_y1 + $corner_band}]] -max_density $back_gap_density
-
 # Keep the outer halves of the channels for the bank registers
 # The halves next to the middle strip stay open to its transform storage.
 foreach item $channels {

@@ -54,9 +54,6 @@ set keepout_width 400.0
 set keepout_height 300.0
 # Routing corridor between the weak column's east mouths and the keep-out
 set keepout_corridor 60.0
-# Band above the keep-out's corner kept thin for the wires that turn there, height and width
-set corner_band 60.0
-set corner_band_width 120.0
 set channel_min 80.0
 set channel_max 110.0
 set sram_halo 3.0
