@@ -157,12 +157,35 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[overlap [box_of $shape] $keepout]} {
-                incr wires
+}
+
+# Routed wires: read the DEF's paths, since the database gives no shapes of a signal wire to Tcl
+# Each segment runs between two points of a path, and a star repeats the coordinate before it.
+set wires_above 0
+set handle [open $::env(CHECK_DEF)]
+set text [read $handle]
+close $handle
+set start [string first "\nNETS " $text]
+set units [lindex [regexp -inline {UNITS DISTANCE MICRONS (\d+)} $text] 1]
+if {$start >= 0} {
+    set section [string range $text $start [string first "\nEND NETS" $text $start]]
+    foreach path [regexp -all -inline {(?:ROUTED|NEW) \S+[^\n;]*} $section] {
+        if {[lindex $path 1] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+            incr wires_above
+        }
+        set last {}
+        foreach {- x y} [regexp -all -inline {\( (\S+) (\S+)(?: \S+)? \)} $path] {
+            if {$last ne ""} {
+                lassign $last last_x last_y
+                if {$x eq "*"} { set x $last_x }
+                if {$y eq "*"} { set y $last_y }
+                set segment [list [expr {min($x, $last_x) / double($units)}] [expr {min($y, $last_y) / double($units)}] \
+                    [expr {max($x, $last_x) / double($units) + 0.001}] [expr {max($y, $last_y) / double($units) + 0.001}]]
+                if {[overlap $segment $keepout]} {
+                    incr wires
+                }
             }
+            set last [list $x $y]
         }
     }
 }
@@ -232,21 +255,7 @@ finding [expr {[llength $wrong] == 0}] "[llength [$block getBTerms]] ports on th
 finding [expr {[llength $high] == 0}] "signal pins on Metal1 to Metal5 [lrange $high 0 5]"
 
 # Signal wires no higher than Metal5
-set above 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
-                incr above
-            }
-        }
-    }
-}
-finding [expr {$above == 0}] "no signal wire above Metal5 ($above shapes)"
+finding [expr {$wires_above == 0}] "no signal wire above Metal5 ($wires_above paths)"
 
 # Scan chains, once placed: each scan input feeds a scan flop and each scan output comes from one, through buffers
 proc is_buffer {inst} {

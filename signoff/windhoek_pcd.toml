@@ -27,6 +27,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after the floorplan"
 
+# Byte select bits of the APB address: every register is a whole word, so the interface ignores them
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are 32 bits wide and word addressed; the interface specification ignores address bits 1:0"
+
 # Clock-domain crossings: the APB bridge's four-phase handshake and the two resets
 [[crossing]]
 scheme = "synchroniser"
