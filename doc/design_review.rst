@@ -90,8 +90,9 @@ R4 are from a second review of the RTL against the plan.
      - minor
      - SRAM clock pins lead their bank registers by about 0.3 ns and the
        remaining delay is sized at the slow corner.
-     - Sign-off hold at slow and fast on the first routed database (due in
-       the first full pass)
+     - Sign-off hold at slow and fast on the first routed database (run
+       ``route_l1_r1``), and the clock report's lead of every SRAM (0.45 to
+       0.64 ns at slow)
    * - L5
      - Revision B's new flop is a new sink of the frozen clock tree.
      - minor
@@ -122,8 +123,8 @@ R4 are from a second review of the RTL against the plan.
      - Top straps crossed the keep-out.
      - minor
      - TopMetal1 and TopMetal2 straps stop at its edges.
-     - ``scripts/check_floorplan.tcl`` on the placed database (straps and
-       cells); the routed database is due
+     - ``scripts/check_floorplan.tcl`` on the placed and the routed database
+       (cells, straps and routed wires; run ``route_l1_r1``)
    * - R1
      - The recohere's last addition was registered at 24 bits inside the
        multiplier and cut to bits 20:5 after, so synthesis removed sum bits

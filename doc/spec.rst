@@ -59,7 +59,11 @@ Data flow
      - Leakage subtraction, record formatting, eight-entry record FIFO
    * - ``pcd_apb``, ``pcd_regs``
      - ``u_apb``, ``u_regs``
-     - APB slave on ``pclk``; configuration and status on ``clk``
+     - APB slave on ``pclk``; register decode, status and the code tables
+       on ``clk``
+   * - ``pcd_table``
+     - in ``u_regs``, ``u_ingress``, both whitening units and ``u_egress``
+     - Configuration table beside the logic that reads it
 
 Each cube has two halves of four banks, and a half holds exactly one segment
 (4,096 samples as 2,048 words). Three segments are live at full rate: segment
@@ -199,6 +203,33 @@ SRAMs and the keep-out, at 1.4:1::
 
 The floorplan stage computes this from the synthesized netlist, so the
 outline follows the netlist until it is frozen.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2bc5531``. From then on an RTL change needs a
+reason from a report, a review or a failing test, and its commit message
+names that reason. Synthesis of the frozen RTL (run ``synth_l1_freeze``,
+``runs/synth_lanes.rst``) gives the figures from which the outline is
+frozen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells, SRAMs included
+     - 99,173
+   * - Registers
+     - 20,908
+   * - Standard-cell area, scan flops swapped in
+     - 2.073 mm2
+   * - Core at 62% starting utilization
+     - 2.073 / 0.62 + 2.501 + 0.120 = 5.96 mm2, 2,892.00 x 2,060.10 um
+   * - Die at 1.4:1, core 10 um inside it
+     - 2,912.16 x 2,082.78 um = 6.065 mm2
+
+The die and core are those that the floorplan stage draws from this netlist.
 
 Floorplan
 ---------

@@ -216,3 +216,111 @@ The routing stage now repairs antennas on the global routes with
 Metal1 to Metal5. The antenna and fill steps were run once on a congested
 global route (3 diodes); detailed routing was not reached, so its run time and
 violations are unknown.
+
+Second series: hold cells, tables and the corridor
+--------------------------------------------------
+
+A global route of ``ci_l1``'s clock tree on the current router build counts
+1,960 short gcell edges (run ``route_l1_base2``). Each run below was judged
+by a global route after the clock tree.
+
+Hold cells
+~~~~~~~~~~
+
+A count of the cells in each channel showed 70% density, of which about 800
+cells a channel were hold buffers and 400 were repair buffers. The flow's
+list of cells kept out of placement named ``sg13g2_dl*``, meant for the
+latches, which also took the delay cells away from hold repair, so every SRAM
+input got a chain of about five ``sg13g2_buf_1``. A ``sg13g2_dlygate4sd3_1``
+gives 0.54 to 0.66 ns at slow for 16.3 um2, about twice the delay of a buffer
+for its area. With the latches alone kept out (``route_l1_delay``), hold
+repair after the tree took 2,811 cells in place of 7,986 and hold was met;
+short edges hardly moved (1,932), since the channels were full of other wires.
+
+Configuration tables
+~~~~~~~~~~~~~~~~~~~~
+
+The router named the cause: 1,095 to 1,161 nets had to leave weak channel 2
+through its two mouths, which carry 638 tracks at the flow's settings. Sorting
+those nets by the units on them showed about 400 from the weak whitening
+matrix, its load and its read-back logic, which sat in the channel between the
+register bus and ``u_whiten_weak``. Fencing the tables into the east strip
+(``route_l1_tables``) cut the short edges to 1,611, but the read-back logic and
+the rest of ``u_regs`` then settled in the next channel (``route_l1_cones``).
+A lower Metal3 adjustment inside the channels by region cut their counted
+capacity (638 to 514 tracks), so it was dropped. The cure was in the RTL
+(commit ``2bc5531``): each table now lives in ``pcd_table`` beside its user,
+the ingress keeps a copy of the strong code table, and only the write bus and
+a 12-bit read-back value cross the columns.
+
+West strip
+~~~~~~~~~~
+
+About 160 nets cross any row of the west strip (the ingress's write bus to
+four channel mouths and its own wires), against about 124 tracks at 49.9 um
+with Metal2 at 0.65. The floorplan now gives the west strip at least 70 um
+and takes a shortfall from the middle strip alone, which can use the channel
+halves beside it (``route_l1_west70``: north-south overflow of the west strip
+from 13,987 to 6,656 tracks).
+
+The frozen RTL
+~~~~~~~~~~~~~~
+
+On the frozen RTL the whole flow ran to the end (``route_l1_r1``). Global
+routing had 500 short edges at placement and 1,225 after the clock tree.
+Holding ``u_regs`` out of the columns after the first placement
+(``route_l1_regs_out``) made it 2,229 and cost setup, so it was dropped.
+Detailed routing ran 19 minutes on eight threads and stopped with 3,548
+markers, the count falling too slowly (7,113 to 6,321 in 16 passes). Most
+of them lay in one knot::
+
+    372 at ( 2495.97 287.60 ) - ( 2515.30 307.96 ): an obstruction takes the tracks
+    261 at ( 2437.82 306.88 ) - ( 2456.74 326.49 ): more nets than tracks
+    163 at ( 2457.50 306.92 ) - ( 2476.89 326.44 ): more nets than tracks
+    152 at ( 2437.68 1247.96 ) - ( 2454.34 1267.24 ): more nets than tracks
+    128 at ( 2477.66 288.02 ) - ( 2495.97 307.12 ): more nets than tracks
+
+that is, the 73 um corridor between the weak column and the keep-out, where
+the east mouth of the lowest weak channel opens and every wire turns north
+round the keep-out's corner, and the rows of the east strip's fence fill the
+corridor to the placer's density. The next run thins the corridor and a band
+above the corner to 30%, as the pair backs are.
+
+Thinning the corridor and a band above the corner to 30% (``route_l1_r2``)
+left global routing as it was (1,261 short edges) but made detailed routing
+far worse: 88,257 markers after the first pass and 53,185 after five rounds,
+against 3,674 in ``route_l1_r1``. The east strip's cells left those rows for
+farther ones and their wires crowded the corner more, so the change was
+dropped, and ``route_l1_r1``'s layout is the one taken on to the repair round,
+the GDS and the whole sign-off run.
+
+Repair round and result
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage repairs setup, hold and limits on extracted wires in one
+round and routes the changed nets again. On ``route_l1_r1`` it took 27
+minutes on eight threads, since each round also works on every marker left
+open, and ended with about 1,900 router markers::
+
+    6_route setup WNS -0.135 ns TNS -0.1 ns (slow), hold WNS 0.049 ns TNS 0.0 ns (fast)
+    6_final setup WNS 0.040 ns TNS 0.0 ns (slow), hold WNS 0.059 ns TNS 0.0 ns (fast)
+
+The routed layout passes the project's floorplan check (no wire, strap or
+cell in the keep-out, no signal wire above Metal5, channel at least 85.3 um,
+68.7% placed utilization, 16 chains). The scan shift run passes through all
+16 chains of the routed netlist (15 of 1,388 or 1,389 flops on ``clk``, one of
+84 on ``pclk``) and fails on a copy with a cut chain; the reset run from an
+unknown start passes on the routed netlist. The clock report of the routed
+layout, on wires estimated from placement, gives a ``clk`` insertion of 4.30
+to 5.01 ns at slow, 27 to 35 levels, a fanout of 8 at most, every SRAM clock
+0.45 to 0.64 ns ahead of its bank registers at slow (0.12 to 0.26 ns at fast),
+and a clock-pin slew of 168 ps at typical, over the 150 ps limit.
+
+What is open
+~~~~~~~~~~~~
+
+The route is not clean. The next step is at the corner of the keep-out and
+the weak channels' east mouths: the 60 um corridor and the east strip's
+density there, and the read data of both SRAMs of a pair, which leave each
+weak channel at 128 bits because synthesis merged the half select into the
+whitening unit's first gates.

@@ -35,3 +35,12 @@ cts_l1_clean,1,clock tree,-0.132,-2.1,-0.292,,,,clean clone at 8 threads; record
 cts_l1_white_pipe,1,clock tree,-0.933,-10.6,0.100,,,,whitening operands products and sum staged; weak read valid to 256 enables across the weak column; 12494 hold cells
 cts_l1_white_strobe,1,clock tree,0.030,0.0,0.100,,,,whitening read strobe registered beside the multipliers; placed WNS +0.347
 ci_l1,1,clock tree,0.059,0.0,0.004,,,,clean clone of 72beb4e through make ci at 8 threads; placed WNS +0.348; early sign-off PARTIAL (lock N/A outside the project's home) with sdc constrained exceptions passing; equivalence exit 0
+route_l1_base2,1,global route,0.059,0.0,0.004,1960 gcell edges short,,,global route of ci_l1's tree on the current router build; 14371 tracks over 115%; worst 202% near (2390 317) um
+route_l1_delay,1,global route,0.083,0.0,0.051,1932 gcell edges short,,,delay cells freed for hold repair; 2811 hold cells against 7986 buffers; weak channel 2 has 1095 nets to let out through 638 tracks
+route_l1_tables,1,global route,0.103,0.0,0.100,1611 gcell edges short,,,as route_l1_delay with the weak whitening matrix and LEAK fenced in the east strip and the other tables held in the middle strip; 10410 tracks over 115%
+route_l1_cones,1,global route,-0.002,0.0,0.100,1735 gcell edges short,,,as route_l1_tables with the tables' load and read-back logic fenced too and Metal3 at 0.2 in the channels; the rest of u_regs moved into weak channel 3; the channel setting cut their capacity (638 to 514 tracks) and was dropped
+route_l1_west70,1,global route,0.008,0.0,0.003,1986 gcell edges short,,,as route_l1_cones with a west strip of 70.1 um (middle 775.4 um at 81.2%); west strip north-south overflow 13987 to 6656 tracks; strong channel 2 worst (931 nets through 476 tracks)
+synth_l1_freeze,1,synthesis,0.17,,,,,1769098,frozen RTL 2bc5531; 99173 cells; 20908 registers; 2.073 mm2 with scan flops; die 2912.16 x 2082.78 um at 62% and 1.4:1
+route_l1_regs_out,1,global route,-0.423,-6.7,0.100,2229 gcell edges short,,,frozen RTL; u_regs (1321 cells) held out of the columns after the first placement; worse than leaving it free (1225 short) and setup lost on the reset recovery paths; rejected
+route_l1_r1,1,detailed route,0.040,0.0,0.059,1225 gcell edges short,3548 after routing; about 1900 after the repair round,,frozen RTL 2bc5531 with delay cells for hold and a 70 um west strip; 500 short edges at placement; detailed routing 19 min on 8 threads left 3548 markers (most in the corridor beside the keep-out) 19 wiring faults and 385 antenna nets
+route_l1_r2,1,detailed route,,,,1261 gcell edges short,53185 after 5 rounds,,as route_l1_r1 with the corridor beside the keep-out and a band above its corner held to 30%; detailed routing started from 88257 markers; stopped and dropped

@@ -89,3 +89,40 @@ Open points for the RTL
   register is built of gates: the ``test_mode`` multiplexer of the reset
   synchronizer, which can glitch when its select and an input change together.
   ``test_mode`` is static in functional use, so this is left as it is.
+
+Synthesis at the RTL freeze
+---------------------------
+
+Run ``synth_l1_freeze`` is the synthesis of the frozen RTL (commit
+``2bc5531``) at one lane, as ``make synth`` runs it. Against the first
+synthesis the RTL gained the whitening operand stages, the open recohere sum
+with its kept operand bits, the configuration lock and the tables beside their
+users (the ingress's copy of the strong code table is 192 flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``synth_l1``
+     - ``synth_l1_freeze``
+   * - Cells (with 18 SRAMs)
+     - 99,952
+     - 99,173
+   * - Registers
+     - 19,924
+     - 20,908
+   * - Standard-cell area
+     - 1.744 mm2
+     - 1.769 mm2
+   * - Standard-cell area with scan flops swapped in
+     - 
+     - 2.073 mm2
+   * - Synthesis estimate of setup
+     - met by 0.10 ns
+     - met by 0.17 ns
+
+At 62% starting utilization of the core less 2.501 mm2 of SRAMs and the
+0.120 mm2 keep-out, and at 1.4:1 with the core 10 um inside the die, this
+netlist gives a core of 2,892.00 x 2,060.10 um and a die of 2,912.16 x
+2,082.78 um (6.065 mm2), which the floorplan stage draws. These are the
+figures from which the outline is to be frozen in the limits.
