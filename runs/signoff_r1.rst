@@ -54,6 +54,8 @@ that failed, each with its figure.
 
 The static IR drop, fed at the 50 VDD and 52 VSS strap ends that reach the
 die's edge, was 1.34% on VDD and 1.24% on VSS (16.1 mV and 14.9 mV worst), against 3%.
+The drc check had not ended when this record was written: its front-end, well
+and extra rules gave no marker, and its metal rules were still running.
 Everything that fails traces back to the unclean route (routing, lvs, drc,
 antenna, the slew and load limits), apart from the setup miss of 25 ps on the
 read-back path from the weak whitening matrix to ``u_regs`` and the skew of
