@@ -14,6 +14,9 @@ SYNTH_REFERENCE = $(SYNTH) ref --top $(TOP) --names verilog
 PNR = laypnr
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
+# Steps of the layout flow that use the place-and-route tool's own commands
+PNR_HOOKS = tools/hooks
+
 # Equivalence of a netlist with the RTL
 EQUIV = eqcheck
 EQUIV_RUN = $(EQUIV) --config
