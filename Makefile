@@ -12,7 +12,7 @@ include tb/scan.mk
 include scripts/clock_report.mk
 .DEFAULT_GOAL := all
 
-FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD)
+FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD) FLOW_TOOL_STEPS=$(PNR_HOOKS)
 RTL_FILES = $(if $(wildcard rtl/files.f),$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' rtl/files.f | grep -v -e '^[+-]' -e '^[[:space:]]*$$'))
 BLOCK_SETUP = flow/$(TOP)/setup.tcl flow/lib/common.tcl constraints/$(TOP)_func.sdc
 
@@ -72,7 +72,8 @@ $(BUILD)/5_cts.odb: $(BUILD)/sums/cts.sum
 
 # Routing
 route: $(BUILD)/6_route.odb
-$(BUILD)/sums/route.sum: $(BUILD)/5_cts.odb $(BLOCK_SETUP) flow/lib/route.tcl flow/$(TOP)/route.tcl flow/$(TOP)/sram.tcl FORCE
+$(BUILD)/sums/route.sum: $(BUILD)/5_cts.odb $(BLOCK_SETUP) flow/lib/route.tcl flow/$(TOP)/route.tcl flow/$(TOP)/sram.tcl \
+		$(PNR_HOOKS)/route_mend.tcl FORCE
 	$(call content_sum,)
 $(BUILD)/6_route.odb: $(BUILD)/sums/route.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/6_route.log flow/lib/route.tcl > /dev/null
@@ -85,7 +86,8 @@ $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
 # Repair on the routed database
 final: $(BUILD)/6_final.odb
-$(BUILD)/sums/final.sum: $(BUILD)/6_route.odb $(BLOCK_SETUP) flow/lib/final.tcl flow/$(TOP)/final.tcl flow/$(TOP)/sram.tcl FORCE
+$(BUILD)/sums/final.sum: $(BUILD)/6_route.odb $(BLOCK_SETUP) flow/lib/final.tcl flow/$(TOP)/final.tcl flow/$(TOP)/sram.tcl \
+		$(PNR_HOOKS)/final_repair.tcl FORCE
 	$(call content_sum,)
 $(BUILD)/6_final.odb: $(BUILD)/sums/final.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/6_final.log flow/lib/final.tcl > /dev/null

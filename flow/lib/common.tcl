@@ -12,6 +12,13 @@ proc flow_note {text} {
     flush stdout
 }
 
+# Run a step that needs the layout tool's own commands; these stay with the tool's files
+proc tool_step {name} {
+    set script [file join $::env(FLOW_TOOL_STEPS) $name.tcl]
+    flow_note "tool step $name"
+    uplevel #0 [list source $script]
+}
+
 proc read_timing_libraries {} {
     define_corners slow fast
     foreach lib $::slow_libs {

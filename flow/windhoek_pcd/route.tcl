@@ -32,14 +32,26 @@ global_connect
 
 # Signals stay on Metal1 to Metal5; TopMetal1 and TopMetal2 carry the power grid alone
 set droute_time_limit 5400
-detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 64 -droute_time_limit $droute_time_limit \
-    -bottom_routing_layer Metal1 -top_routing_layer Metal5
+set route_args [list -droute_end_iter 64 -droute_time_limit $droute_time_limit -bottom_routing_layer Metal1 -top_routing_layer Metal5]
+detailed_route -output_drc $report_dir/6_route_drc.rpt {*}$route_args
+
+# Repair antennas on the detailed routes, whose detours add metal, and route the changed nets again
+# Fillers come out first, so that the diodes find room beside their gates.
+remove_fillers
+if {[repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $report_dir/6_route_drc.rpt {*}$route_args
+} else {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
 
 # Mend what the router left, then count markers and faults of the wiring
-set markers [finish_route]
-set faults [check_wiring]
+tool_step route_mend
 check_antennas
 set out [open $report_dir/6_route_counts.txt w]
-puts $out "6_route crowded gcells $crowded, router markers $markers, wiring faults $faults"
+puts $out "6_route crowded gcells $crowded, router markers $router_markers, wiring faults $wiring_faults"
 close $out
-flow_note "route: $crowded crowded gcells, $markers router markers, $faults wiring faults"
+flow_note "route: $crowded crowded gcells, $router_markers router markers, $wiring_faults wiring faults"

@@ -89,9 +89,11 @@ set scan_twins {
 set strip_fences 1
 set place_density 0.70
 set hold_margin 0.1
-# Hold margin on extracted wires, where the slow corner's SRAM input holds are exact
-set routed_hold_margin 0.05
 set setup_margin 0.0
+# Margins on extracted wires: the slow corner's SRAM input holds are exact there, and the flow's extraction
+# read the read-back path across the weak column 65 ps better than sign-off (run route_l1_r1)
+set routed_hold_margin 0.05
+set routed_setup_margin 0.08
 
 # Clock tree
 set cts_cluster_size 8
