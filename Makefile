@@ -157,7 +157,13 @@ check-test:
 	@grep -q "FAIL 2 SRAMs in R0 or MX only" $(BUILD)/reports/check_bad.txt
 	@grep -q "FAIL no cell in the keep-out" $(BUILD)/reports/check_bad.txt
 	@grep -q "FAIL channel in front" $(BUILD)/reports/check_bad.txt
-	@echo "check_floorplan fails on the bad floorplan, as it must"
+	@if CHECK_STAGE=routed CHECK_DEF=tests/cases/eco_site_bad/eco_site_bad.def \
+		CHECK_REPORT=$(BUILD)/reports/check_eco_bad.txt $(CHECK_RUN) > $(BUILD)/reports/check_eco_bad.log 2>&1; then \
+		echo "check_floorplan passed a layout without a revision B site"; exit 1; fi
+	@grep -q "FAIL revision B site: 0 um2 free" $(BUILD)/reports/check_eco_bad.txt
+	@grep -q "FAIL revision B site: 1 of 2 output word register flops on scan chains" $(BUILD)/reports/check_eco_bad.txt
+	@grep -q "FAIL revision B site: 1 clock leaves drive the output word register, the least loaded with 8" $(BUILD)/reports/check_eco_bad.txt
+	@echo "check_floorplan fails on the bad floorplan and on the bad revision B site, as it must"
 
 # Constraints and taps on the placed design, in every mode
 early: $(BUILD)/4_place.def
