@@ -116,7 +116,7 @@ views: $(BUILD)/6_final.gds
 	@ls $(BUILD)/views
 
 # The whole sign-off, and the project's own checks of the routed layout
-signoff: final gds check-routed scan scan-test xreset xreset-netlist clock-report-routed
+signoff: final gds check-routed check-eco-site scan scan-test xreset xreset-netlist clock-report-routed
 	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt signoff/pending
 	python3 scripts/check_slack.py $(BUILD)/reports/6_final_figures.txt signoff/pending
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)
@@ -157,13 +157,30 @@ check-test:
 	@grep -q "FAIL 2 SRAMs in R0 or MX only" $(BUILD)/reports/check_bad.txt
 	@grep -q "FAIL no cell in the keep-out" $(BUILD)/reports/check_bad.txt
 	@grep -q "FAIL channel in front" $(BUILD)/reports/check_bad.txt
+	@echo "check_floorplan fails on the bad floorplan, as it must"
+
+# Room, a clock leaf with spare fanout and a scan chain for revision B at the notch output word register
+# A miss passes only while signoff/pending lists check_eco_site with its figure.
+ECO_SITE_RUN = FLOW_BLOCK=flow/$(TOP) openroad -exit -no_init -no_splash scripts/check_eco_site.tcl
+check-eco-site: $(BUILD)/6_final.odb
+	@if CHECK_STAGE=routed CHECK_DEF=$(BUILD)/6_final.def CHECK_REPORT=$(BUILD)/reports/check_eco_site.txt $(ECO_SITE_RUN); then \
+		echo "check_eco_site: pass"; \
+	elif grep -q '^check_eco_site ' signoff/pending; then \
+		echo "check_eco_site: listed in signoff/pending"; \
+	else \
+		echo "check_eco_site: FAIL, and signoff/pending does not list it"; exit 1; \
+	fi
+
+# The site check must fail on a packed row, a full leaf and a flop off its chain
+check-eco-site-test:
+	@mkdir -p $(BUILD)/reports
 	@if CHECK_STAGE=routed CHECK_DEF=tests/cases/eco_site_bad/eco_site_bad.def \
-		CHECK_REPORT=$(BUILD)/reports/check_eco_bad.txt $(CHECK_RUN) > $(BUILD)/reports/check_eco_bad.log 2>&1; then \
-		echo "check_floorplan passed a layout without a revision B site"; exit 1; fi
+		CHECK_REPORT=$(BUILD)/reports/check_eco_bad.txt $(ECO_SITE_RUN) > $(BUILD)/reports/check_eco_bad.log 2>&1; then \
+		echo "check_eco_site passed a layout without a revision B site"; exit 1; fi
 	@grep -q "FAIL revision B site: 0 um2 free" $(BUILD)/reports/check_eco_bad.txt
 	@grep -q "FAIL revision B site: 1 of 2 output word register flops on scan chains" $(BUILD)/reports/check_eco_bad.txt
 	@grep -q "FAIL revision B site: 1 clock leaves drive the output word register, the least loaded with 8" $(BUILD)/reports/check_eco_bad.txt
-	@echo "check_floorplan fails on the bad floorplan and on the bad revision B site, as it must"
+	@echo "check_eco_site fails on the bad site, as it must"
 
 # Constraints and taps on the placed design, in every mode
 early: $(BUILD)/4_place.def
@@ -194,7 +211,7 @@ clean:
 FORCE:
 
 # Continuous integration: model, bench, coverage, mutants, and the flow through detailed routing
-.PHONY: ci ci-model ci-bench ci-flow check-slack-test check-route-test check-routed
+.PHONY: ci ci-model ci-bench ci-flow check-slack-test check-route-test check-routed check-eco-site check-eco-site-test
 ci: ci-model ci-bench ci-flow
 	@echo "ci: all steps passed"
 
@@ -204,8 +221,8 @@ ci-model:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_front
 
-ci-flow: final gds check-test check check-routed early equiv check-slack-test check-route-test scan scan-test \
-		xreset xreset-test
+ci-flow: final gds check-test check check-routed check-eco-site check-eco-site-test early equiv check-slack-test \
+		check-route-test scan scan-test xreset xreset-test
 	python3 scripts/check_slack.py $(BUILD)/reports/4_place_figures.txt signoff/pending setup
 	python3 scripts/check_slack.py $(BUILD)/reports/5_cts_figures.txt signoff/pending
 	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt signoff/pending

@@ -55,33 +55,6 @@ scan_enable_tree
 
 # Timing-driven placement with the chains in
 global_placement -incremental -timing_driven -routability_driven -density $place_density
-
-# Keep room for revision B beside the notch path's output word register
-# Its truncation becomes rounding with saturation, about 130 gates and one flop, so a box at the register's
-# centre, where timing-driven placement put it, is held to a low density and the cells are spread again.
-set word_x 0.0
-set word_y 0.0
-set word_flops 0
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[string match {u_notch.g_stream*u_word.word*} [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        set word_x [expr {$word_x + $x}]
-        set word_y [expr {$word_y + $y}]
-        incr word_flops
-    }
-}
-if {$word_flops == 0} {
-    error "place: the notch path's output word register is not in the netlist"
-}
-set dbu_per_um [$block getDbUnitsPerMicron]
-set word_x [expr {$word_x / $word_flops / $dbu_per_um}]
-set word_y [expr {$word_y / $word_flops / $dbu_per_um}]
-set half [expr {$eco_room_size / 2.0}]
-create_blockage -region [list [expr {$word_x - $half}] [expr {$word_y - $half}] [expr {$word_x + $half}] [expr {$word_y + $half}]] \
-    -max_density $eco_room_density
-global_placement -incremental -timing_driven -routability_driven -density $place_density
-flow_note [format "place: room for revision B at (%.1f %.1f) um, %.0f um square at %d%%" $word_x $word_y $eco_room_size $eco_room_density]
 foreach flop $pin_registers {
     $flop setPlacementStatus PLACED
 }

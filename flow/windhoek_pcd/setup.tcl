@@ -90,9 +90,6 @@ set strip_fences 1
 set place_density 0.70
 set hold_margin 0.1
 set setup_margin 0.0
-# Room for revision B at the notch path's output word register: a square of this side, at most this density
-set eco_room_size 80.0
-set eco_room_density 30
 # Margins on extracted wires: the slow corner's SRAM input holds are exact there, and the flow's extraction
 # read the read-back path across the weak column 65 ps better than sign-off (run route_l1_r1)
 set routed_hold_margin 0.05
