@@ -324,3 +324,54 @@ the weak channels' east mouths: the 60 um corridor and the east strip's
 density there, and the read data of both SRAMs of a pair, which leave each
 weak channel at 128 bits because synthesis merged the half select into the
 whitening unit's first gates.
+
+Third series: read-half select, chain ends and the revision B site
+-----------------------------------------------------------------
+
+Read-half select left free
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis builds each weak cube's read-half select as ``sg13g2_a22oi_1``
+cells (capture register of bank ``k`` and of bank ``k + 4``, with the half
+select) and names them after ``u_whiten_weak``. The east fence held all 512
+of them in the east strip, so 128 capture outputs left each weak channel's
+east mouth where 64 would do. Run ``route_l1_r3`` left every cell that reads
+a register of a cube out of the fences (388 cells), and the placer put the
+selects into the channels. Global routing after the clock tree got worse
+everywhere, not only in the weak column::
+
+    run            short edges   crowded gcells   overflow W / S / M / K / E (tracks)
+    route_l1_r2        1,261          8,780        4,249 / 3,521 / 1,735 / 13,133 / 4,114
+    route_l1_r3        3,036         11,565        7,665 / 4,037 / 4,505 / 17,902 / 4,128
+
+The overflow of the weak channels moved from channels 0 and 3 to channels 1
+and 2 and sits at both mouths, so the middle of a channel, where the selects
+went, was never the limit. The west strip and the middle strip, which the
+change did not touch directly, lost as much, so 388 free cells moved the
+whole placement, and a single run cannot separate that from a gain at the
+mouths. The change was dropped and the run stopped before detailed
+routing.
+
+Chain ends and the revision B site
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``route_l1_r4`` kept the fences as in ``route_l1_r1`` and added two
+changes: every scan chain starts and ends on a flop of the ungated tree, and
+placement holds an 80 um square at the output word register to 30% density,
+since ``route_l1_r1`` had only 87 um2 free within 20 um of the register.
+After the tree the site had 7,021 um2 free, and global routing was close to
+``route_l1_r1`` (1,371 short edges, 9,117 crowded gcells). Setup after the
+tree was -0.090 ns (a skewed path in the forward transform) and -0.378 ns
+after global routing, and the repair there resized 2,130 cells and added 478
+hold cells, where ``route_l1_r1`` needed 56. Detailed routing then ran two to
+four times worse pass for pass::
+
+    pass              1        2        3        4
+    route_l1_r1   76,185   16,845   10,492    8,492
+    route_l1_r4  113,735   60,391   45,415   36,377
+
+The run was stopped. Run ``route_l1_r3``, without the square, was as far off
+after the tree (-0.094 ns), so the square is not shown to be the cause. The
+7,021 um2 are still 4.7 times what the ECO needs, so the next runs hold a
+50 um square, which takes about 1,250 um2 of cells out of the middle strip's
+densest rows instead of 3,200.

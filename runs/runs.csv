@@ -44,3 +44,6 @@ synth_l1_freeze,1,synthesis,0.17,,,,,1769098,frozen RTL 2bc5531; 99173 cells; 20
 route_l1_regs_out,1,global route,-0.423,-6.7,0.100,2229 gcell edges short,,,frozen RTL; u_regs (1321 cells) held out of the columns after the first placement; worse than leaving it free (1225 short) and setup lost on the reset recovery paths; rejected
 route_l1_r1,1,detailed route,0.040,0.0,0.059,1225 gcell edges short,3548 after routing; about 1900 after the repair round,,frozen RTL 2bc5531 with delay cells for hold and a 70 um west strip; 500 short edges at placement; detailed routing 19 min on 8 threads left 3548 markers (most in the corridor beside the keep-out) 19 wiring faults and 385 antenna nets
 route_l1_r2,1,detailed route,,,,1261 gcell edges short,53185 after 5 rounds,,as route_l1_r1 with the corridor beside the keep-out and a band above its corner held to 30%; detailed routing started from 88257 markers; stopped and dropped
+route_l1_r3,1,global route,-0.094,-0.2,0.008,3036 gcell edges short,,,frozen RTL; cells that read a cube register (388 read-half selects and their buffers) left out of the east fence; 11565 crowded gcells; worse in every strip; stopped and dropped
+route_l1_r4,1,detailed route,-0.090,-0.1,0.057,1371 gcell edges short,36377 after 4 passes,,chain ends on ungated flops; an 80 um square at 30% kept for revision B at the output word register (7021 um2 free within 20 um after the tree); setup -0.378 ns after global routing and 478 hold cells in the repair there; detailed routing 2 to 4 times worse than route_l1_r1 pass for pass; stopped
+route_l1_r6,1,global route,-0.051,-0.1,0.005,2747 gcell edges short,,,as route_l1_r4 with a 50 um square for revision B; 11991 crowded gcells; stopped
