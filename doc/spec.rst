@@ -284,10 +284,10 @@ keeps spare room, a leaf buffer with spare fanout and a scan chain next to
 that register. The change is a script on the routed revision A database that
 adds or moves at most 400 cells and keeps the SRAMs, pins and clock tree.
 
-The placement holds a 50 um square at the centre of the 64 output word
-flops (``u_notch.g_stream[0].u_word.word``), where timing-driven placement
-puts them, to 30% density. The floorplan check then requires at least
-1,500 um2 of fill or empty rows within 20 um of the register, since the
-rounding adds about 130 gates and one flop, all 64 flops on scan chains, and
-on the routed layout at least one clock leaf of the register with fewer than
-8 sinks, which the new flop joins.
+The site is checked on the routed layout by ``make check-eco-site``: at least
+1,500 um2 of fill or empty rows within 20 um of the 64 output word flops
+(``u_notch.g_stream[0].u_word.word``), since the rounding adds about 130
+gates and one flop, all 64 flops on scan chains, and at least one clock leaf
+of the register with fewer than 8 sinks, which the new flop joins. The
+current layout keeps the chains and the leaf but not the room (see
+``signoff/pending``).

@@ -375,3 +375,16 @@ after the tree (-0.094 ns), so the square is not shown to be the cause. The
 7,021 um2 are still 4.7 times what the ECO needs, so the next runs hold a
 50 um square, which takes about 1,250 um2 of cells out of the middle strip's
 densest rows instead of 3,200.
+
+Route_l1_r6 and route_l1_r7 held the 50 um square and differed only in the
+setup margin of the repairs before routing (0 and 0.1 ns), which leaves the
+global placement as it was. Global routing after the tree gave 2,747 and
+1,545 short edges, and ``route_l1_r7`` ran detailed routing as badly as
+``route_l1_r4`` (128,720 and 64,241 markers after the first two passes).
+So each change from the placement on draws the route anew, over a spread
+wider than any gain measured here, and ``route_l1_r1`` is the best draw so
+far. The flow places as ``route_l1_r1`` did, so that its placement, tree
+and first detailed routing come back exactly at eight threads, and the
+revision B room and the ungated chain ends wait for the next change that
+draws the placement anew. The site check moved to
+``scripts/check_eco_site.tcl``, and its miss stands in ``signoff/pending``.

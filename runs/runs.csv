@@ -47,3 +47,4 @@ route_l1_r2,1,detailed route,,,,1261 gcell edges short,53185 after 5 rounds,,as 
 route_l1_r3,1,global route,-0.094,-0.2,0.008,3036 gcell edges short,,,frozen RTL; cells that read a cube register (388 read-half selects and their buffers) left out of the east fence; 11565 crowded gcells; worse in every strip; stopped and dropped
 route_l1_r4,1,detailed route,-0.090,-0.1,0.057,1371 gcell edges short,36377 after 4 passes,,chain ends on ungated flops; an 80 um square at 30% kept for revision B at the output word register (7021 um2 free within 20 um after the tree); setup -0.378 ns after global routing and 478 hold cells in the repair there; detailed routing 2 to 4 times worse than route_l1_r1 pass for pass; stopped
 route_l1_r6,1,global route,-0.051,-0.1,0.005,2747 gcell edges short,,,as route_l1_r4 with a 50 um square for revision B; 11991 crowded gcells; stopped
+route_l1_r7,1,detailed route,0.014,0.0,0.010,1545 gcell edges short,64241 after 2 passes,,as route_l1_r6 with a setup margin of 0.1 ns before routing; -0.384 ns on the read-back path after global routing and 1006 hold cells there; stopped
