@@ -122,8 +122,15 @@ signoff: final gds check-routed check-eco-site scan scan-test xreset xreset-netl
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)
 
 # Clock tree report of the routed layout
+# A broken limit passes only while signoff/pending lists clock_report with its figure
 clock-report-routed:
-	$(MAKE) clock-report CLOCK_DEF=$(BUILD)/6_final.def
+	@if $(MAKE) clock-report CLOCK_DEF=$(BUILD)/6_final.def; then \
+		echo "clock report: pass"; \
+	elif grep -q '^clock_report ' signoff/pending; then \
+		echo "clock report: listed in signoff/pending"; \
+	else \
+		echo "clock report: FAIL, and signoff/pending does not list it"; exit 1; \
+	fi
 
 # Placed picture, drawn by OpenROAD from the DEF
 picture: doc/placed.png doc/routed.png

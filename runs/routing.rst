@@ -388,3 +388,43 @@ and first detailed routing come back exactly at eight threads, and the
 revision B room and the ungated chain ends wait for the next change that
 draws the placement anew. The site check moved to
 ``scripts/check_eco_site.tcl``, and its miss stands in ``signoff/pending``.
+
+Antenna round and routed setup margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``route_l1_r8`` is the clean-clone CI run of commit ``6416e84`` on eight
+threads (72 minutes for ``make ci``). Its placement and tree came out exactly
+as in ``route_l1_r1`` (the ``5_cts`` DEF is the same file, byte for byte), and
+so did the first detailed routing. Two steps are new: after detailed routing,
+``repair_antennas`` runs on the routed nets and the router runs again with a
+limit of 15 minutes, and the repair round on extracted wires aims at 0.08 ns
+of setup slack::
+
+    figure                                route_l1_r1   route_l1_r8
+    antenna nets after routing                    385             9
+    router markers, routing stage               3,548         2,579
+    router markers after the repair round      ~1,900         1,411
+    antenna nets after the repair round             -             4
+    6_final setup WNS (slow, flow's extraction) +0.040 ns     +0.040 ns
+    6_final hold WNS (fast)                     +0.059 ns     +0.059 ns
+
+The antenna repair placed two diodes, and most of its gain came from the
+router's further passes. The repair round ended at +0.038 ns before the final
+extraction, short of the 0.08 ns margin after its one round, so the margin
+changed nothing yet. The revision B site check gives 87 um2 free within
+20 um of the output word register, the chains and a leaf with 6 sinks.
+
+Three repair rounds did not close the read-back path. Run ``route_l1_r9``
+repaired the routed database of ``route_l1_r8`` in three rounds in place of
+one: the flow's extraction then read +0.088 ns and the router left 1,218
+markers, but sign-off (``--only slack,electrical,antenna,clocks``) read
+-0.053 ns on the same path, worse than -0.044 ns. On that path sign-off
+reads a coefficient register driving 271 fF at a slew of 1.39 ns and an
+``a22oi_1`` driving 116 fF across the weak column at 1.57 ns, 1.88 ns for the
+one gate, and the table's clock gate ahead of it drives 182 fF at 1.13 ns.
+These slews are legal (the library allows 2.5 ns), so no repair buffers them.
+The flow reads the path 141 ps better than sign-off; the likely cause, not
+yet measured, is that the flow extracts at nominal where sign-off takes the
+maximum RC at the slow corner. The path needs buffers on those nets, a tighter
+transition limit for long read-back nets, or a second cycle with a proof
+that the tables are quiet when they are read; none is in the flow yet.

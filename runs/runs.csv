@@ -48,3 +48,5 @@ route_l1_r3,1,global route,-0.094,-0.2,0.008,3036 gcell edges short,,,frozen RTL
 route_l1_r4,1,detailed route,-0.090,-0.1,0.057,1371 gcell edges short,36377 after 4 passes,,chain ends on ungated flops; an 80 um square at 30% kept for revision B at the output word register (7021 um2 free within 20 um after the tree); setup -0.378 ns after global routing and 478 hold cells in the repair there; detailed routing 2 to 4 times worse than route_l1_r1 pass for pass; stopped
 route_l1_r6,1,global route,-0.051,-0.1,0.005,2747 gcell edges short,,,as route_l1_r4 with a 50 um square for revision B; 11991 crowded gcells; stopped
 route_l1_r7,1,detailed route,0.014,0.0,0.010,1545 gcell edges short,64241 after 2 passes,,as route_l1_r6 with a setup margin of 0.1 ns before routing; -0.384 ns on the read-back path after global routing and 1006 hold cells there; stopped
+route_l1_r8,1,detailed route,0.040,0.0,0.059,1225 gcell edges short,2579 after routing; 1411 after the repair round,,clean-clone CI run of 6416e84 on 8 threads (72 min); placement tree and first detailed routing as route_l1_r1; antenna round on the routed nets (9 antenna nets against 385) and a second routing of 15 min; whole sign-off in runs/signoff_r8.rst
+route_l1_r9,1,detailed route,0.088,0.0,0.059,1225 gcell edges short,1218 after three repair rounds,,route_l1_r8 routed database with three repair rounds on extracted wires in place of one (flow setup +0.088 ns); sign-off slack -0.053 ns on the same read-back path; not taken into the flow

@@ -54,8 +54,22 @@ that failed, each with its figure.
 
 The static IR drop, fed at the 50 VDD and 52 VSS strap ends that reach the
 die's edge, was 1.34% on VDD and 1.24% on VSS (16.1 mV and 14.9 mV worst), against 3%.
-The drc check had not ended when this record was written: its front-end, well
-and extra rules gave no marker, and its metal rules were still running.
+The drc check had not ended when the whole run stopped. It was run again alone
+on the same GDS (``signoff run signoff/windhoek_pcd.toml --only drc -j 4``,
+2 hours 3 minutes), and failed on the metal spacing rules only. All but four
+of its 614 markers lie east of x = 2,300 um, in the east ends of the weak
+channels and the strip beyond, where the router left its markers::
+
+    OPEN  drc          3 of 8 items passed, 7390 s
+            fail rule/M2.b: 207 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (2443.74, 1820.05) ...
+            fail rule/M3.b: 146 of '5.17. M3.b: Min. Metal3 space or notch: 0.21 um.' at (2418.48, 1343.06) ...
+            fail rule/M4.b: 196 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.' at (2433.62, 1765.45) ...
+            fail rule/M5.b: 65 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 um.' at (2410.99, 732.42) ...
+            fail rule/V2.b: 1 of '5.20. V2.b : Min. Via2 space: 0.22 um' at (2444.49, 1260.42)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The front-end, well and extra rules gave no marker.
 Everything that fails traces back to the unclean route (routing, lvs, drc,
 antenna, the slew and load limits), apart from the setup miss of 25 ps on the
 read-back path from the weak whitening matrix to ``u_regs`` and the skew of
