@@ -416,15 +416,20 @@ changed nothing yet. The revision B site check gives 87 um2 free within
 
 Three repair rounds did not close the read-back path. Run ``route_l1_r9``
 repaired the routed database of ``route_l1_r8`` in three rounds in place of
-one: the flow's extraction then read +0.088 ns and the router left 1,218
+one: the flow's worst setup then read +0.088 ns and the router left 1,218
 markers, but sign-off (``--only slack,electrical,antenna,clocks``) read
 -0.053 ns on the same path, worse than -0.044 ns. On that path sign-off
 reads a coefficient register driving 271 fF at a slew of 1.39 ns and an
 ``a22oi_1`` driving 116 fF across the weak column at 1.57 ns, 1.88 ns for the
 one gate, and the table's clock gate ahead of it drives 182 fF at 1.13 ns.
 These slews are legal (the library allows 2.5 ns), so no repair buffers them.
-The flow reads the path 141 ps better than sign-off; the likely cause, not
-yet measured, is that the flow extracts at nominal where sign-off takes the
-maximum RC at the slow corner. The path needs buffers on those nets, a tighter
+The flow's own timing of ``route_l1_r8`` after its extraction reads the same
+path at +0.420 ns, so the repair never treated it as critical. Its loads are
+10.5% lighter than sign-off's (245 against 271 fF, 105 against 116 fF), as
+expected from an extraction at nominal against sign-off's maximum RC at the
+slow corner, and the arrival at ``rdata[10]`` comes 0.65 ns earlier in
+the flow's timing than in sign-off's. The flow's slow-corner timing needs
+sign-off's RC corner (or a matching net derate) before its repairs can see
+such paths. The path needs buffers on those nets, a tighter
 transition limit for long read-back nets, or a second cycle with a proof
 that the tables are quiet when they are read; none is in the flow yet.
