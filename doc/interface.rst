@@ -264,8 +264,8 @@ Throughput and latency
 At two lanes, with ``rec_ready`` high and beats offered back to back, the core
 accepts a segment every 2,048 cycles (4,096 at one lane) indefinitely. The
 last record of a segment leaves at most 4,300 cycles after the segment's last
-beat is accepted (8,600 at one lane), in practice about 2,400 cycles at two
-lanes.
+beat is accepted (8,600 at one lane), in practice about 4,560 cycles at one
+lane.
 
 Registers
 ---------
@@ -357,8 +357,10 @@ the configuration, clear ``CTRL.enable``, let the source finish the segment
 it has begun, wait until ``STATUS.busy`` reads 0, write the new values and
 set ``CTRL.enable`` again.
 
-An APB access takes several ``pclk`` cycles, since each one crosses into the
-``clk`` domain and back. Accesses are handled one at a time, in order.
+An APB access takes several ``pclk`` cycles (up to seven at the nominal
+clocks), since each one crosses into the ``clk`` domain and back, and the
+core answers two ``clk`` cycles after the request reaches it. Accesses are
+handled one at a time, in order.
 
 Arithmetic
 ----------

@@ -42,8 +42,13 @@ Strong pass
 The strong pass of a segment reads strong half ``h`` gate by gate. A gate slot
 of gate ``g`` issues read ``f`` (0 to 15) where ``phase == FRAME*f``, to all
 four banks of the half at address ``16g + f``. The cube returns the four words
-three cycles later, so the strong read data is valid where
-``phase == FRAME*f + 3``. A slot in which no gate can start (no segment, or no
+four cycles later, so the strong read data is valid ``FRAME*f + 4`` cycles
+after the slot start (at two lanes, read 15 arrives in the first cycle of the
+next slot). Each bank's read data goes straight into a capture register in
+front of its pins. Banks ``k`` and ``k + 4`` share channel ``k``, and the word
+of the half that was read is registered once more in that channel
+(``g_pair[k].half_word``), so only 64 bits of each pair leave the channel at
+its east mouth. A slot in which no gate can start (no segment, or no
 record FIFO entry free) carries no reads, and the pipelines behind it see no
 valid data for that slot. They never stall.
 
@@ -55,10 +60,10 @@ read of the pass. This keeps the segment period at exactly ``PERIOD`` with
 beats offered back to back.
 
 The strong whitening takes each gate's tag from the ingress's tag register of
-the half with the gate's first read data, at ``phase == 3``. The release
+the half with the gate's first read data, at ``phase == 4``. The release
 comes at ``phase == 15*FRAME - 4`` of the last gate slot, and the next
 segment's first beat can replace that tag one cycle later, so the last gate
-takes its tag 114 cycles before it can change at one lane (54 at two lanes).
+takes its tag 113 cycles before it can change at one lane (53 at two lanes).
 The strong record of that gate leaves later than the next segment's first
 beat, so the tag must never be read back from the ingress after the gate's
 first read. An assertion in ``u_sched`` holds the release after the last
@@ -161,9 +166,13 @@ as the copy in ``u_regs``, so the two are always equal. Reads of ``SCODE``
 return the copy in ``u_regs``.
 
 A write lands in the table in the cycle in which ``pcd_regs`` starts the
-request. A read takes the table's read-back value in the same cycle. It is
-combinational from the index, which is the request's word address and is
-held by ``pcd_apb`` from before the request until its end.
+request. For a read, the table loads the entry named by the index into its
+read-back register in that cycle (strobe ``table_read``), and ``pcd_regs``
+takes the answer from that register one cycle later. The index is the
+request's word address, which ``pcd_apb`` holds from before the request until
+its end. The read-back register is clocked by ``clk``, not by the table's
+gated clock, so every read-back path that crosses a column starts at a flop
+beside its table.
 
 Every table is a ``pcd_table #(ENTRIES, WIDTH, RESET)``. Its clock is gated
 by ``pcd_clock_gate`` and ticks only for a write and in reset, and the
@@ -192,6 +201,10 @@ table resets asynchronously to ``RESET``.
      - out
      - ENTRIES x WIDTH
      - All entries, entry 0 in the low bits
+   * - ``read``
+     - in
+     - 1
+     - Loads ``read_data`` from entry ``read_index``
    * - ``read_index``
      - in
      - log2(ENTRIES)
@@ -199,7 +212,7 @@ table resets asynchronously to ``RESET``.
    * - ``read_data``
      - out
      - WIDTH
-     - Entry ``read_index``, combinational
+     - Entry ``read_index`` as it was in the last cycle with ``read`` high
 
 Unit ports
 ----------
@@ -242,6 +255,10 @@ take ``scan_en``. Buses below are packed, element 0 in the low bits.
      - in
      - 4, 12
      - Entry ``4r+c`` and the value of ``W[r][c]``
+   * - ``coef_read``
+     - in
+     - 1
+     - Loads ``coef_read_data`` from entry ``coef_read_index``
    * - ``coef_read_index``
      - in
      - 4
@@ -249,7 +266,8 @@ take ``scan_en``. Buses below are packed, element 0 in the low bits.
    * - ``coef_read_data``
      - out
      - 12
-     - ``W[r][c]`` of ``coef_read_index``, combinational
+     - ``W[r][c]`` of ``coef_read_index``, registered one cycle after
+       ``coef_read``
    * - ``out_valid``
      - out
      - 1
@@ -336,7 +354,7 @@ last input:
    * - ``sr_valid``, ``sr_first``, ``sr_last``
      - in
      - 1
-     - Strong read data valid, read 0, read 15
+     - Strong read data valid, read 0, read 15, four cycles after the read
    * - ``sr_words``
      - in
      - 256
@@ -353,7 +371,7 @@ last input:
      - in
      - 1, 5
      - Centre of the next gate, in gate order. For a gate slot that
-       starts at cycle ``T`` it arrives by ``T + SLOT + 32``.
+       starts at cycle ``T`` it arrives by ``T + SLOT + 33``.
    * - ``nw_valid``
      - out
      - LANES
@@ -384,9 +402,10 @@ four-phase handshake. ``pcd_apb`` raises ``req`` with ``addr`` (12),
 ``wdata`` (32) and ``write`` held in registers without reset, and keeps them
 until ``ack`` has been seen high and ``req`` has fallen. ``pcd_regs``
 synchronizes ``req``, acts on its rising edge (the edge detector resets to
-"seen high", so a request left high across a core reset is ignored), holds
-``rdata`` (32) and ``err`` in registers without reset, raises ``ack``, and
-drops it once ``req`` has fallen. It answers ``err`` without effect to a
+"seen high", so a request left high across a core reset is ignored), takes
+``err`` in the start cycle and ``rdata`` (32) one cycle later, both in
+registers without reset, raises ``ack`` together with ``rdata``, and drops it
+once ``req`` has fallen. It answers ``err`` without effect to a
 table write while ``enable`` or ``busy`` is set. ``pcd_apb`` synchronizes
 ``ack`` and the
 core reset level ``core_rst_n``; while the latter is low, it ends every
@@ -395,8 +414,9 @@ access with ``apb_slverr`` and drops ``req``.
 ``pcd_regs`` outputs: ``enable``, ``scode``, ``wcode`` (192 each, code
 phase of pulse ``p`` in bits ``6p+5 : 6p``), the write strobes
 ``scode_write``, ``swhite_write``, ``wwhite_write`` and ``leak_write``,
-``table_index`` (5, address bits 6:2) and ``table_data`` (32, the write
-data). Inputs: ``swhite_read``, ``wwhite_read`` (12 each, entry
+``table_index`` (5, address bits 6:2), ``table_data`` (32, the write
+data) and ``table_read`` (the read-back strobe, high in the start cycle of
+every access). Inputs: ``swhite_read``, ``wwhite_read`` (12 each, entry
 ``table_index[3:0]``), ``leak_value`` (32), ``busy``, ``entries`` (4),
 ``sat_inc`` (2, samples clamped this cycle), ``frame_err`` (1),
 ``seg_done`` (1).

@@ -108,7 +108,7 @@ period of strong pass, the notch pipeline (a little over two gate slots), the
 last gate's weak read (one gate slot) and the weak whitening, sums and record
 (about 40 cycles), so about 2,330 to 2,410 cycles at two lanes, within the
 4,300 that the chip's beam scheduler allows. The workload bench run measures
-both figures.
+both figures, and gives 4,556 cycles of latency at one lane.
 
 Widths
 ------
@@ -144,7 +144,10 @@ request level from ``pclk`` to ``clk`` and an acknowledge level and the core
 reset state from ``clk`` to ``pclk``, each through a two-flop synchronizer,
 with address, data and read data held stable across the handshake. The
 configuration tables sit behind one clock gate that opens only in the cycle
-of a write to them.
+of a write to them. Each table registers its read-back value on ``clk``
+beside the table, and the core answers a read one ``clk`` cycle after it
+sees the request, so every read-back path across the die starts at a flop
+beside its table.
 
 Both resets are asserted asynchronously and released by a two-flop
 synchronizer in their own domain. In test mode the synchronizers pass the
@@ -163,8 +166,12 @@ A read of a 512 x 64 bank takes 6.42 to 6.56 ns from the clock at the slow
 corner. Of the 7.692 ns period, 0.23 ns of uncertainty, a 5% derate on the
 access (0.33 ns) and 0.32 ns of scan-flop setup leave about 0.3 ns, so
 ``A_DOUT`` goes straight into a capture flop in the channel with no logic
-between. The SRAM inputs need 0.94 to 1.05 ns of hold on ``A_DIN`` and 0.85
-ns on ``A_ADDR`` at the slow corner, against 0.34 to 0.41 ns at the fast one.
+between. The two banks of a channel are never read in one cycle, so the
+word of the half that was read is registered once more in the channel, and
+64 bits of read data leave each channel at its east mouth, not 128. A cube
+read therefore returns its words four cycles after the read. The SRAM
+inputs need 0.94 to 1.05 ns of hold on ``A_DIN`` and 0.85 ns on ``A_ADDR``
+at the slow corner, against 0.34 to 0.41 ns at the fast one.
 SRAM clock pins therefore lead their bank registers by about 0.3 ns, which
 also helps the read path, and the rest of the hold is made up by wire and
 delay cells sized at the slow corner. SRAM clocks never lag their registers.

@@ -123,8 +123,16 @@ module pcd_cube #(
     end
   end
 
-  // Pass on the four words of the read half
-  assign read_words = select_half ? {capture[7], capture[6], capture[5], capture[4]}
-                                  : {capture[3], capture[2], capture[1], capture[0]};
+  // Register the read half in each channel, so that one word of a pair leaves it.
+  // The word holds until the next read, since the captures hold between reads.
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    logic [63:0] half_word;
+
+    always_ff @(posedge clk) begin
+      half_word <= select_half ? capture[pair+4] : capture[pair];
+    end
+
+    assign read_words[64*pair +: 64] = half_word;
+  end
 
 endmodule

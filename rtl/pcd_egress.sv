@@ -91,6 +91,7 @@ module pcd_egress (
     .index      (1'b0),
     .data       (leak_data),
     .values     (leak_value),
+    .read       (1'b0),
     .read_index (1'b0),
     // One entry needs no read port
     /* verilator lint_off PINCONNECTEMPTY */
@@ -228,7 +229,7 @@ module pcd_egress (
     end
   end
 
-  // Strong results complete where phase % FRAME is 3 and weak ones where it is 1,
+  // Strong results complete where phase % FRAME is 4 % FRAME and weak ones where it is 2,
   // so the two trips never complete in one cycle and one queue write a cycle serves.
   assert property (@(posedge clk) disable iff (!rst_n) !(strong_valid & weak_valid))
     else $error("pcd_egress: strong and weak records completed in one cycle");

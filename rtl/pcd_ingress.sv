@@ -57,7 +57,6 @@ module pcd_ingress #(
   logic                    half_1;
   logic [BEAT_W-1:0]       index_1;
   logic [32*LANES-1:0]     data_1;
-  logic [4:0]              pulse_1;
   logic [5:0]              code;
   logic [47:0]             phasor;
 
@@ -158,8 +157,8 @@ module pcd_ingress #(
   // Look up the strong code of the pulse in a copy of SCODE. The register
   // block keeps the table of record, but the strong column lies between it
   // and the ingress, so a 192-bit bus from there would fill the channels.
-  assign pulse_1 = index_1[BEAT_W-1 -: 5];
-
+  // The table registers its read-back, so it is indexed by the pulse of the
+  // beat as it is taken, and gives the code with the registered beat.
   pcd_table #(
     .ENTRIES (32),
     .WIDTH   (6),
@@ -175,7 +174,8 @@ module pcd_ingress #(
     /* verilator lint_off PINCONNECTEMPTY */
     .values     (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .read_index (pulse_1),
+    .read       (1'b1),
+    .read_index (beat_index[BEAT_W-1 -: 5]),
     .read_data  (code)
   );
 

@@ -50,19 +50,22 @@ module pcd_notch #(
   localparam int OCTANT   = 3;
   localparam int RECOHERE = WIDE - 1;
 
+  // Cycles from a strong read to its words at the cube's output
+  localparam int READ = 4;
+
   // Cycles from the serializer to the kernel, and from there to the word registers
   localparam int TO_KERNEL = 16 * SUB + SHORT + 8 * SUB + SHORT + 4 * SUB + OCTANT;
   localparam int TO_WORD   = 3 * SUB + 1 + OCTANT + 4 * SUB + WIDE + 8 * SUB + WIDE + 16 * SUB + RECOHERE;
 
   // Delay the input so that the kernel's first decision on a gate's centre
-  // falls SLOT + 33 cycles after the slot start. A centre may arrive as late as
-  // SLOT + 32, and the queue register shows it one cycle later. One more cycle
+  // falls SLOT + 34 cycles after the slot start. A centre may arrive as late as
+  // SLOT + 33, and the queue register shows it one cycle later. One more cycle
   // is added where needed so that every weak word completes on an even phase.
-  localparam int ALIGN_LEAST = SLOT + 33 - 3 - TO_KERNEL - SUB;
-  localparam int ALIGN       = ALIGN_LEAST + (3 + ALIGN_LEAST + TO_KERNEL + TO_WORD) % 2;
+  localparam int ALIGN_LEAST = SLOT + 34 - READ - TO_KERNEL - SUB;
+  localparam int ALIGN       = ALIGN_LEAST + (READ + ALIGN_LEAST + TO_KERNEL + TO_WORD) % 2;
 
   // Cycles from the slot start to sample 0 of a gate at each step
-  localparam int AT_FORWARD0 = 3 + ALIGN;
+  localparam int AT_FORWARD0 = READ + ALIGN;
   localparam int AT_FORWARD1 = AT_FORWARD0 + 16 * SUB + SHORT;
   localparam int AT_FORWARD2 = AT_FORWARD1 + 8 * SUB + SHORT;
   localparam int AT_KERNEL   = AT_FORWARD2 + 4 * SUB + OCTANT;
@@ -74,8 +77,8 @@ module pcd_notch #(
 
   // Slots a gate's tag has moved down the tag chain when the kernel and the
   // word registers take it, one cycle before their windows open
-  localparam int KERNEL_TAG = (AT_KERNEL - 4) / SLOT;
-  localparam int WORD_TAG   = (AT_WORD - 4) / SLOT;
+  localparam int KERNEL_TAG = (AT_KERNEL - READ - 1) / SLOT;
+  localparam int WORD_TAG   = (AT_WORD - READ - 1) / SLOT;
 
   logic [4:0]            forward0_position;
   logic [3:0]            forward1_position;
@@ -186,7 +189,7 @@ module pcd_notch #(
   end
 
   // Split each read into streams, sub-gate fastest then pulse
-  assign serial_index = phase[FRAME_W-1:0] - FRAME_W'(3);
+  assign serial_index = phase[FRAME_W-1:0] - FRAME_W'(READ % FRAME);
   for (genvar k = 0; k < LANES; k++) begin : g_serial
     for (genvar j = 1; j < FRAME; j++) begin : g_held
       always_ff @(posedge clk) begin
@@ -281,12 +284,12 @@ module pcd_notch #(
         tag_half[k] <= 1'b0;
       end
     end else begin
-      if (phase == PHASE_W'(3)) begin
+      if (phase == PHASE_W'(READ)) begin
         tag_valid[0] <= sr_valid & sr_first;
         tag_gate[0] <= sr_gate;
         tag_half[0] <= sr_half;
       end
-      if (phase == PHASE_W'(2)) begin
+      if (phase == PHASE_W'(READ - 1)) begin
         for (int k = 1; k <= WORD_TAG; k++) begin
           tag_valid[k] <= tag_valid[k-1];
           tag_gate[k] <= tag_gate[k-1];

@@ -22,6 +22,7 @@ module pcd_regs (
   output logic         leak_write,
   output logic [4:0]   table_index,
   output logic [31:0]  table_data,
+  output logic         table_read,
   input  logic [11:0]  swhite_read,
   input  logic [11:0]  wwhite_read,
   input  logic [31:0]  leak_value,
@@ -36,6 +37,7 @@ module pcd_regs (
   logic        req_sync;
   logic        req_seen;
   logic        start;
+  logic        reply;
   logic        store;
   logic        hit_ctrl;
   logic        hit_status;
@@ -104,11 +106,12 @@ module pcd_regs (
   assign mapped = hit_ctrl || hit_status || hit_satcnt || hit_frameerr || hit_segcnt || hit_table;
   assign read_only = hit_status || hit_segcnt;
 
-  // Index the tables by the word address. Every table reads back
-  // combinationally into the answer of the start cycle, which holds because
-  // the bridge keeps the address from before the request until its end.
+  // Index the tables by the word address. Every table registers its entry
+  // in the start cycle and the answer takes it one cycle later, which holds
+  // because the bridge keeps the address from before the request until its end.
   assign table_index = addr[6:2];
   assign table_data = wdata;
+  assign table_read = start;
 
   // Refuse table writes while input is enabled or work is in flight, since the
   // datapath reads the tables while it works
@@ -136,6 +139,7 @@ module pcd_regs (
     .index      (table_index),
     .data       (wdata[5:0]),
     .values     (scode),
+    .read       (start),
     .read_index (table_index),
     .read_data  (scode_read)
   );
@@ -152,6 +156,7 @@ module pcd_regs (
     .index      (table_index),
     .data       (wdata[5:0]),
     .values     (wcode),
+    .read       (start),
     .read_index (table_index),
     .read_data  (wcode_read)
   );
@@ -212,11 +217,23 @@ module pcd_regs (
     end
   end
 
-  // Answer the request; the answer holds no reset, like the request fields
+  // Answer the request one cycle after its start, when the table read-back
+  // registers hold the entry. The error is decided with the write in the
+  // start cycle. The answer holds no reset, like the request fields.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply <= 1'b0;
+    end else begin
+      reply <= start;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
-      rdata <= read_value;
       err <= !mapped || (write && (read_only || locked));
+    end
+    if (reply) begin
+      rdata <= read_value;
     end
   end
 
@@ -225,7 +242,7 @@ module pcd_regs (
     if (!rst_n) begin
       ack <= 1'b0;
     end else begin
-      ack <= start || (ack && req_sync);
+      ack <= reply || (ack && req_sync);
     end
   end
 

@@ -77,9 +77,9 @@ module pcd_sched #(
   logic               slot_reads;
   logic               slot_half;
   logic [4:0]         slot_gate;
-  logic [2:0]         strong_valid_delay;
-  logic [2:0]         strong_first_delay;
-  logic [2:0]         strong_last_delay;
+  logic [3:0]         strong_valid_delay;
+  logic [3:0]         strong_first_delay;
+  logic [3:0]         strong_last_delay;
 
   logic [5:0]         written [2];
   logic               weak_parity;
@@ -89,9 +89,9 @@ module pcd_sched #(
   logic               weak_reading;
   logic               readable;
   logic               weak_end;
-  logic [2:0]         weak_valid_delay;
-  logic [2:0]         weak_first_delay;
-  logic [2:0]         weak_last_delay;
+  logic [3:0]         weak_valid_delay;
+  logic [3:0]         weak_first_delay;
+  logic [3:0]         weak_last_delay;
 
   // Count the time base
   always_ff @(posedge clk or negedge rst_n) begin
@@ -156,15 +156,15 @@ module pcd_sched #(
       strong_first_delay <= '0;
       strong_last_delay <= '0;
     end else begin
-      strong_valid_delay <= {strong_valid_delay[1:0], strong_read_valid};
-      strong_first_delay <= {strong_first_delay[1:0], strong_read_valid & (frame == 4'd0)};
-      strong_last_delay <= {strong_last_delay[1:0], strong_read_valid & (frame == 4'd15)};
+      strong_valid_delay <= {strong_valid_delay[2:0], strong_read_valid};
+      strong_first_delay <= {strong_first_delay[2:0], strong_read_valid & (frame == 4'd0)};
+      strong_last_delay <= {strong_last_delay[2:0], strong_read_valid & (frame == 4'd15)};
     end
   end
 
-  assign strong_data_valid = strong_valid_delay[2];
-  assign strong_data_first = strong_first_delay[2];
-  assign strong_data_last = strong_last_delay[2];
+  assign strong_data_valid = strong_valid_delay[3];
+  assign strong_data_first = strong_first_delay[3];
+  assign strong_data_last = strong_last_delay[3];
   assign strong_data_gate = slot_gate;
   assign strong_data_half = slot_half;
   assign strong_data_tag = half_tags[16*slot_half +: 16];
@@ -230,24 +230,25 @@ module pcd_sched #(
       weak_first_delay <= '0;
       weak_last_delay <= '0;
     end else begin
-      weak_valid_delay <= {weak_valid_delay[1:0], weak_read_valid};
-      weak_first_delay <= {weak_first_delay[1:0], weak_read_valid & (weak_frame == 4'd0)};
-      weak_last_delay <= {weak_last_delay[1:0], weak_read_valid & (weak_frame == 4'd15)};
+      weak_valid_delay <= {weak_valid_delay[2:0], weak_read_valid};
+      weak_first_delay <= {weak_first_delay[2:0], weak_read_valid & (weak_frame == 4'd0)};
+      weak_last_delay <= {weak_last_delay[2:0], weak_read_valid & (weak_frame == 4'd15)};
     end
   end
 
-  assign weak_data_valid = weak_valid_delay[2];
-  assign weak_data_first = weak_first_delay[2];
-  assign weak_data_last = weak_last_delay[2];
+  assign weak_data_valid = weak_valid_delay[3];
+  assign weak_data_first = weak_first_delay[3];
+  assign weak_data_last = weak_last_delay[3];
   assign weak_data_gate = weak_gate;
 
   assign busy = ingress_busy | (|full) | (|parity_busy) | (entries != 4'd0);
 
   // Hold the tag of the half until its last gate has taken it. The whitening
-  // takes a gate's tag with its first read data, three cycles after the read,
+  // takes a gate's tag with its first read data, four cycles after the read,
   // and the next segment's tag can replace it from two cycles after the release.
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !release_valid | !(strong_first_delay[0] | (strong_read_valid & (frame == 4'd0))))
+                   !release_valid | !(strong_first_delay[1] | strong_first_delay[0]
+                                      | (strong_read_valid & (frame == 4'd0))))
     else $error("pcd_sched: half released before its last gate took the tag");
 
 endmodule

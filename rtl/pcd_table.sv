@@ -15,6 +15,7 @@ module pcd_table #(
   input  logic [WIDTH-1:0]         data,
 
   output logic [ENTRIES*WIDTH-1:0] values,
+  input  logic                     read,
   input  logic [INDEX_W-1:0]       read_index,
   output logic [WIDTH-1:0]         read_data
 );
@@ -52,7 +53,12 @@ module pcd_table #(
     assign values[WIDTH*entry +: WIDTH] = memory[entry];
   end
 
-  // Read one entry back
-  assign read_data = memory[read_index];
+  // Read one entry back into a register on the free clock, so that the
+  // read-back path to the register block starts at a flop beside the table
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_data <= memory[read_index];
+    end
+  end
 
 endmodule

@@ -17,6 +17,7 @@ module pcd_whiten #(
   input  logic                coef_write,
   input  logic [3:0]          coef_index,
   input  logic [11:0]         coef_data,
+  input  logic                coef_read,
   input  logic [3:0]          coef_read_index,
   output logic [11:0]         coef_read_data,
 
@@ -76,6 +77,7 @@ module pcd_whiten #(
     .index      (coef_index),
     .data       (coef_data),
     .values     (coef),
+    .read       (coef_read),
     .read_index (coef_read_index),
     .read_data  (coef_read_data)
   );

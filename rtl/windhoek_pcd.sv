@@ -66,6 +66,7 @@ module windhoek_pcd #(
   logic                     leak_write;
   logic [4:0]               table_index;
   logic [31:0]              table_data;
+  logic                     table_read;
   logic [11:0]              swhite_read;
   logic [11:0]              wwhite_read;
   logic [31:0]              leak_value;
@@ -220,6 +221,7 @@ module windhoek_pcd #(
     .leak_write   (leak_write),
     .table_index  (table_index),
     .table_data   (table_data),
+    .table_read   (table_read),
     .swhite_read  (swhite_read),
     .wwhite_read  (wwhite_read),
     .leak_value   (leak_value),
@@ -332,6 +334,7 @@ module windhoek_pcd #(
     .coef_write      (swhite_write),
     .coef_index      (table_index[3:0]),
     .coef_data       (table_data[11:0]),
+    .coef_read       (table_read),
     .coef_read_index (table_index[3:0]),
     .coef_read_data  (swhite_read),
     .out_valid       (strong_white_valid),
@@ -443,6 +446,7 @@ module windhoek_pcd #(
     .coef_write      (wwhite_write),
     .coef_index      (table_index[3:0]),
     .coef_data       (table_data[11:0]),
+    .coef_read       (table_read),
     .coef_read_index (table_index[3:0]),
     .coef_read_data  (wwhite_read),
     .out_valid       (weak_white_valid),

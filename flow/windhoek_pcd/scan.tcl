@@ -218,7 +218,7 @@ proc scan_stitch {} {
 
     # Wire each chain from its scan_in to its scan_out
     foreach chain [lsort -integer [dict keys $chains]] {
-        set members [dict get $chains $chain]
+        set members [ungated_ends [dict get $chains $chain] $followers $followed]
         set previous [port_net "scan_in\[$chain\]"]
         foreach inst $members {
             set term [$inst findITerm SCD]
@@ -235,8 +235,47 @@ proc scan_stitch {} {
             remove_dead_ties $old
         }
         $out connect $previous
-        flow_note "scan: chain $chain has [llength $members] flops, ends on [[lindex $members end] getName]"
+        flow_note "scan: chain $chain has [llength $members] flops, starts on [[lindex $members 0] getName], ends on [[lindex $members end] getName]"
     }
+}
+
+# Put a flop of the ungated clock tree at both ends of a chain
+# The ends are port registers, whose clocks sign-off holds to the mean arrival of all port registers. A table
+# register behind its own clock gate ended chain 14 at 0.68 ns behind that mean (run route_l1_r1).
+proc ungated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+}
+
+proc movable_end {inst followers followed} {
+    set name [$inst getName]
+    expr {[ungated $inst] && ![dict exists $followers $name] && ![dict exists $followed $name]}
+}
+
+proc ungated_ends {members followers followed} {
+    set last [expr {[llength $members] - 1}]
+    if {![ungated [lindex $members 0]]} {
+        for {set index 1} {$index <= $last} {incr index} {
+            set inst [lindex $members $index]
+            if {[movable_end $inst $followers $followed]} {
+                set members [linsert [lreplace $members $index $index] 0 $inst]
+                break
+            }
+        }
+    }
+    if {![ungated [lindex $members end]]} {
+        for {set index [expr {$last - 1}]} {$index > 0} {incr index -1} {
+            set inst [lindex $members $index]
+            if {[movable_end $inst $followers $followed]} {
+                set members [linsert [lreplace $members $index $index] end $inst]
+                break
+            }
+        }
+    }
+    if {![ungated [lindex $members 0]] || ![ungated [lindex $members end]]} {
+        error "scan: no flop of the ungated tree for an end of the chain that starts on [[lindex $members 0] getName]"
+    }
+    return $members
 }
 
 # Drop tie cells left without loads once the scan outputs are taken from them

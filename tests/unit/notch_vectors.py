@@ -208,7 +208,7 @@ def build(scenario, seed):
             x, y = lag_one(rng, 'edge' if rng.random() < 0.4 else 'any')
             c = centre(x, y)
             slot.update(gate=gate, half=half, x=x, y=y, centre=c,
-                        offset=rng.choice((0, 32, rng.randint(0, 32))),
+                        offset=rng.choice((0, 33, rng.randint(0, 33))),
                         r0=rng.randint(0, (1 << 22) - 1), sat=rng.randint(0, 1),
                         info=rng.randint(0, 255),
                         z=pattern(rng.choice(kinds), rng, c))

@@ -9,6 +9,7 @@ module pcd_notch_tb;
   localparam int PHASE_W        = $clog2(SLOT);
   localparam int INFO_W         = 8;
   localparam int CENTRE_LATENCY = 3;
+  localparam int READ_LATENCY   = 4;
   localparam int MAX_SLOTS      = 128;
   localparam int MAX_GATES      = 128;
 
@@ -179,20 +180,24 @@ module pcd_notch_tb;
       int next;
       int slot;
       int offset;
+      int read_time;
       int read;
       next = cycle + 1;
       cycle <= next;
-      slot = next / SLOT;
       offset = next % SLOT;
-      read = (offset - 3) / FRAME;
       phase <= PHASE_W'(offset);
+
+      // Read f of a slot is issued at offset FRAME * f and its words come READ_LATENCY cycles later
+      read_time = next - READ_LATENCY;
+      slot = read_time >= 0 ? read_time / SLOT : slots;
+      read = read_time >= 0 ? (read_time % SLOT) / FRAME : 0;
       sr_valid <= 1'b0;
       sr_first <= 1'b0;
       sr_last <= 1'b0;
       sr_words <= {8{$urandom}};
       sr_gate <= 5'($urandom);
       sr_half <= 1'($urandom);
-      if (slot < slots && slot_words[slot][0] && offset % FRAME == 3) begin
+      if (slot < slots && slot_words[slot][0] && read_time % FRAME == 0) begin
         sr_valid <= 1'b1;
         sr_first <= read == 0;
         sr_last <= read == 15;

@@ -31,6 +31,16 @@ module pcd_regs_tb;
   logic         enable;
   logic [191:0] scode;
   logic [191:0] wcode;
+  logic         scode_write;
+  logic         swhite_write;
+  logic         wwhite_write;
+  logic         leak_write;
+  logic [4:0]   table_index;
+  logic [31:0]  table_data;
+  logic         table_read;
+  logic [11:0]  swhite_read;
+  logic [11:0]  wwhite_read;
+  logic [31:0]  leak_value;
   logic [191:0] swhite;
   logic [191:0] wwhite;
   logic [15:0]  leak_a0;
@@ -95,29 +105,90 @@ module pcd_regs_tb;
   );
 
   pcd_regs u_regs (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .req       (req),
-    .addr      (addr),
-    .wdata     (wdata),
-    .write     (write),
-    .ack       (ack),
-    .rdata     (rdata),
-    .err       (err),
-    .enable    (enable),
-    .scode     (scode),
-    .wcode     (wcode),
-    .swhite    (swhite),
-    .wwhite    (wwhite),
-    .leak_a0   (leak_a0),
-    .leak_a1   (leak_a1),
-    .busy      (busy),
-    .entries   (entries),
-    .sat_inc   (sat_inc),
-    .frame_err (frame_err),
-    .seg_done  (seg_done)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .req          (req),
+    .addr         (addr),
+    .wdata        (wdata),
+    .write        (write),
+    .ack          (ack),
+    .rdata        (rdata),
+    .err          (err),
+    .enable       (enable),
+    .scode        (scode),
+    .wcode        (wcode),
+    .scode_write  (scode_write),
+    .swhite_write (swhite_write),
+    .wwhite_write (wwhite_write),
+    .leak_write   (leak_write),
+    .table_index  (table_index),
+    .table_data   (table_data),
+    .table_read   (table_read),
+    .swhite_read  (swhite_read),
+    .wwhite_read  (wwhite_read),
+    .leak_value   (leak_value),
+    .busy         (busy),
+    .entries      (entries),
+    .sat_inc      (sat_inc),
+    .frame_err    (frame_err),
+    .seg_done     (seg_done)
   );
+
+  // Tables that the top places in the whitening units and the egress
+  pcd_table #(
+    .ENTRIES (16),
+    .WIDTH   (12),
+    .RESET   ({12'd1024, {4{12'd0}}, 12'd1024, {4{12'd0}}, 12'd1024, {4{12'd0}}, 12'd1024})
+  ) u_swhite (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .write      (swhite_write),
+    .index      (table_index[3:0]),
+    .data       (table_data[11:0]),
+    .values     (swhite),
+    .read       (table_read),
+    .read_index (table_index[3:0]),
+    .read_data  (swhite_read)
+  );
+
+  pcd_table #(
+    .ENTRIES (16),
+    .WIDTH   (12),
+    .RESET   ({12'd1024, {4{12'd0}}, 12'd1024, {4{12'd0}}, 12'd1024, {4{12'd0}}, 12'd1024})
+  ) u_wwhite (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .write      (wwhite_write),
+    .index      (table_index[3:0]),
+    .data       (table_data[11:0]),
+    .values     (wwhite),
+    .read       (table_read),
+    .read_index (table_index[3:0]),
+    .read_data  (wwhite_read)
+  );
+
+  pcd_table #(
+    .ENTRIES (1),
+    .WIDTH   (32),
+    .RESET   ('0)
+  ) u_leak (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .write      (leak_write),
+    .index      (1'b0),
+    .data       (table_data),
+    .values     (leak_value),
+    .read       (1'b0),
+    .read_index (1'b0),
+    .read_data  ()
+  );
+
+  assign leak_a0 = leak_value[15:0];
+  assign leak_a1 = leak_value[31:16];
 
   // Run both clocks, unrelated
   initial begin
@@ -269,7 +340,8 @@ module pcd_regs_tb;
     bit          aborted;
     bit          expect_error;
     expected = model_read(address[11:2]);
-    expect_error = !is_mapped(address[11:2]) || (is_write && is_read_only(address[11:2]));
+    expect_error = !is_mapped(address[11:2]) || (is_write && is_read_only(address[11:2]))
+                   || (is_write && is_table(address[11:2]) && (model_enable || busy));
     @(posedge pclk);
     #1ns;
     apb_access(address, data, is_write, read_data, error, aborted);
@@ -300,12 +372,10 @@ module pcd_regs_tb;
   endtask
 
   // Count the table clock edges out of reset
-  initial begin
-    forever begin
-      @(posedge u_regs.table_clk);
-      if (core_rst_n) begin
-        table_clocks++;
-      end
+  always @(posedge u_regs.u_scode.table_clk or posedge u_regs.u_wcode.table_clk or posedge u_swhite.table_clk
+           or posedge u_wwhite.table_clk or posedge u_leak.table_clk) begin
+    if (core_rst_n) begin
+      table_clocks++;
     end
   end
 
@@ -396,6 +466,20 @@ module pcd_regs_tb;
       entries = 4'($urandom_range(0, 8));
       checked_access(12'h004, 32'd0, 1'b0);
     end
+
+    $display("table writes refused while busy or enabled");
+    busy = 1'b1;
+    checked_access(12'h014, 32'h0BAD_0BAD, 1'b1);
+    checked_access(12'(4 * $urandom_range('h40, 'h9F)), 32'h0000_0BAD, 1'b1);
+    busy = 1'b0;
+    checked_access(12'h000, 32'd1, 1'b1);
+    checked_access(12'(4 * $urandom_range('h40, 'h9F)), 32'h0000_0BAD, 1'b1);
+    checked_access(12'h014, 32'h0BAD_0BAD, 1'b1);
+    checked_access(12'h000, 32'd0, 1'b1);
+    read_all();
+    check_outputs("after refused table writes");
+    busy = 1'b0;
+    entries = '0;
 
     $display("counters");
     events_on = 1'b1;

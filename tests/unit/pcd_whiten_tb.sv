@@ -14,6 +14,12 @@ module pcd_whiten_tb;
   logic [255:0]        in_words;
   logic [INFO_W-1:0]   in_info;
   logic [191:0]        coef;
+  logic                coef_write;
+  logic [3:0]          coef_index;
+  logic [11:0]         coef_data;
+  logic                coef_read;
+  logic [3:0]          coef_read_index;
+  logic [11:0]         coef_read_data;
   logic                out_valid;
   logic                out_first;
   logic                out_last;
@@ -31,28 +37,61 @@ module pcd_whiten_tb;
   int                  errors;
   int                  read_cycles [$];
   bit                  stimulus_done;
+  int                  table_loads;
 
   pcd_whiten #(
     .LANES  (LANES),
     .INFO_W (INFO_W)
   ) dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in_valid    (in_valid),
-    .in_first    (in_first),
-    .in_last     (in_last),
-    .in_words    (in_words),
-    .in_info     (in_info),
-    .coef        (coef),
-    .out_valid   (out_valid),
-    .out_first   (out_first),
-    .out_last    (out_last),
-    .out_pulse   (out_pulse),
-    .out_sub     (out_sub),
-    .out_samples (out_samples),
-    .out_sat     (out_sat),
-    .out_info    (out_info)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .in_valid        (in_valid),
+    .in_first        (in_first),
+    .in_last         (in_last),
+    .in_words        (in_words),
+    .in_info         (in_info),
+    .coef_write      (coef_write),
+    .coef_index      (coef_index),
+    .coef_data       (coef_data),
+    .coef_read       (coef_read),
+    .coef_read_index (coef_read_index),
+    .coef_read_data  (coef_read_data),
+    .out_valid       (out_valid),
+    .out_first       (out_first),
+    .out_last        (out_last),
+    .out_pulse       (out_pulse),
+    .out_sub         (out_sub),
+    .out_samples     (out_samples),
+    .out_sat         (out_sat),
+    .out_info        (out_info)
   );
+
+  // Write a new matrix into the unit's table while the input is idle, then
+  // read every entry back one cycle after its read strobe
+  task automatic load_matrix(input logic [191:0] matrix);
+    for (int entry = 0; entry < 16; entry++) begin
+      coef_write = 1'b1;
+      coef_index = 4'(entry);
+      coef_data = matrix[12*entry +: 12];
+      @(negedge clk);
+    end
+    coef_write = 1'b0;
+    for (int entry = 0; entry < 16; entry++) begin
+      coef_read = 1'b1;
+      coef_read_index = 4'(entry);
+      @(negedge clk);
+      coef_read = 1'b0;
+      coef_read_index = 4'(15 - entry);
+      @(negedge clk);
+      if (coef_read_data !== matrix[12*entry +: 12]) begin
+        $error("matrix entry %0d reads back %h, written %h", entry, coef_read_data, matrix[12*entry +: 12]);
+        errors++;
+      end
+    end
+    coef = matrix;
+    table_loads++;
+  endtask
 
   // Run the clock
   initial begin
@@ -76,6 +115,11 @@ module pcd_whiten_tb;
     in_words = '0;
     in_info = '0;
     coef = '0;
+    coef_write = 1'b0;
+    coef_index = '0;
+    coef_data = '0;
+    coef_read = 1'b0;
+    coef_read_index = '0;
     if (!$value$plusargs("vectors=%s", folder)) begin
       $fatal(1, "give +vectors=FOLDER");
     end
@@ -93,12 +137,22 @@ module pcd_whiten_tb;
       if (code != 6) begin
         break;
       end
+      if (next_coef !== coef) begin
+        if (valid) begin
+          $error("the vectors change the matrix during a read");
+          errors++;
+        end
+        in_valid = 1'b0;
+        load_matrix(next_coef);
+      end
       in_valid = valid;
       in_first = first;
       in_last = last;
       in_info = info;
-      coef = next_coef;
-      in_words = words;
+      // Hold the words until the next read, as the cube does
+      if (valid) begin
+        in_words = words;
+      end
       @(negedge clk);
     end
     in_valid = 1'b0;
@@ -158,7 +212,8 @@ module pcd_whiten_tb;
       errors++;
     end
     if (errors == 0 && outputs > 0) begin
-      $display("whiten LANES=%0d: %0d outputs checked", LANES, outputs);
+      $display("whiten LANES=%0d: %0d outputs checked, %0d matrices written and read back", LANES, outputs,
+               table_loads);
       $display("1 passed, 0 failed");
     end else begin
       $display("whiten LANES=%0d: %0d errors in %0d outputs", LANES, errors, outputs);
