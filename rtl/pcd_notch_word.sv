@@ -16,9 +16,19 @@ module pcd_notch_word #(
 
   logic [31:0] sample;
 
-  // Truncate to 16 bits, the only place where weak samples lose precision.
-  // The full recohere sum is formed here, so rounding can replace the truncation.
-  assign sample = {in_im[20:5], in_re[20:5]};
+  // Keep every bit of the recohere sum, though only bits 20:5 are read here.
+  // Synthesis would otherwise drop the adders' low and high sum bits, which
+  // revision B's rounding (bits 4:0) and saturation (bits 23:20) read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic signed [IN_W-1:0] sum_re;
+  (* keep *) logic signed [IN_W-1:0] sum_im;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign sum_re = in_re;
+  assign sum_im = in_im;
+
+  // Truncate to 16 bits, the only place where weak samples lose precision
+  assign sample = {sum_im[20:5], sum_re[20:5]};
 
   // Fill the even sub-gate half, then the odd one
   always_ff @(posedge clk) begin
