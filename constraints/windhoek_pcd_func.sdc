@@ -34,6 +34,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Transition limit, well below the library's 2.5 ns at the slow corner
+# Long nets across the SRAM columns ran at 1.1 to 1.6 ns, legal under the library's limit, so no repair
+# buffered them and sign-off's heavier extraction took the read-back path below zero (run route_l1_r8).
+set_max_transition 1.0 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
