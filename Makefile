@@ -10,13 +10,15 @@ include tools/tools.mk
 include tb/bench.mk
 include tb/scan.mk
 include scripts/clock_report.mk
+include flow/views.mk
 .DEFAULT_GOAL := all
 
 FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD) FLOW_TOOL_STEPS=$(PNR_HOOKS)
 RTL_FILES = $(if $(wildcard rtl/files.f),$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' rtl/files.f | grep -v -e '^[+-]' -e '^[[:space:]]*$$'))
-BLOCK_SETUP = flow/$(TOP)/setup.tcl flow/lib/common.tcl constraints/$(TOP)_func.sdc
+BLOCK_SETUP = flow/$(TOP)/setup.tcl flow/$(TOP)/wire_rc.tcl flow/lib/common.tcl flow/lib/tool_step.tcl \
+	constraints/$(TOP)_func.sdc
 
-.PHONY: all synth units floorplan pdn place cts route final gds views signoff clock-report-routed picture early check check-test equiv clean FORCE
+.PHONY: all synth units floorplan pdn place cts route final gds signoff clock-report-routed picture early check check-test equiv clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each .sum file is
@@ -87,7 +89,7 @@ $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 # Repair on the routed database
 final: $(BUILD)/6_final.odb
 $(BUILD)/sums/final.sum: $(BUILD)/6_route.odb $(BLOCK_SETUP) flow/lib/final.tcl flow/$(TOP)/final.tcl flow/$(TOP)/sram.tcl \
-		$(PNR_HOOKS)/final_repair.tcl FORCE
+		flow/lib/parasitics.tcl $(PNR_HOOKS)/final_repair.tcl $(PNR_HOOKS)/extract_wires.tcl FORCE
 	$(call content_sum,)
 $(BUILD)/6_final.odb: $(BUILD)/sums/final.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/6_final.log flow/lib/final.tcl > /dev/null
@@ -107,13 +109,6 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/merge_gds.py
 		-rd lefs=$(subst $(space),$(comma),$(GDS_LEFS)) -rd layouts=$(subst $(space),$(comma),$(GDS_LAYOUTS)) \
 		> $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@grep "merge_gds:" $(BUILD)/logs/gds.log | tail -1
-
-# Hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC
-views: $(BUILD)/6_final.gds
-	$(FLOW_ENV) VIEW_CORNER=slow $(PNR_RUN) -log $(BUILD)/logs/views_slow.log flow/lib/views.tcl > /dev/null
-	$(FLOW_ENV) VIEW_CORNER=fast $(PNR_RUN) -log $(BUILD)/logs/views_fast.log flow/lib/views.tcl > /dev/null
-	cp $(BUILD)/6_final.gds $(BUILD)/views/$(TOP).gds
-	@ls $(BUILD)/views
 
 # The whole sign-off, and the project's own checks of the routed layout
 signoff: final gds check-routed check-eco-site scan scan-test xreset xreset-netlist clock-report-routed

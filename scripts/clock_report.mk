@@ -3,7 +3,7 @@
 CLOCK_DEF ?= $(BUILD)/5_cts.def
 CLOCK_SPEF ?=
 CLOCK_CORNERS = slow typ fast
-CLOCK_RUN = FLOW_BLOCK=flow/$(TOP) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_OUT=$(BUILD)/reports \
+CLOCK_RUN = FLOW_BLOCK=flow/$(TOP) FLOW_TOOL_STEPS=$(PNR_HOOKS) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_OUT=$(BUILD)/reports \
 	$(PNR_RUN) -log
 
 # Run every corner before a broken limit fails the target, so that the report is whole

@@ -12,11 +12,24 @@ proc flow_note {text} {
     flush stdout
 }
 
-# Run a step that needs the layout tool's own commands; these stay with the tool's files
-proc tool_step {name} {
-    set script [file join $::env(FLOW_TOOL_STEPS) $name.tcl]
-    flow_note "tool step $name"
-    uplevel #0 [list source $script]
+source [file join [file dirname [info script]] tool_step.tcl]
+
+# Repair antennas on detailed routes and route the changed nets again
+# Fillers come out first, so that the diodes find room beside their gates. The routing starts from the routed
+# nets, and its time limit keeps it from working over markers that an earlier routing left.
+proc repair_routed_antennas {time_limit} {
+    remove_fillers
+    if {[repair_antennas $::antenna_diode -ratio_margin $::antenna_margin]} {
+        detailed_placement
+        filler_placement $::fill_cells
+        global_connect
+        detailed_route -output_drc $::report_dir/6_route_drc.rpt -droute_end_iter 64 -droute_time_limit $time_limit \
+            -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer
+        return 1
+    }
+    filler_placement $::fill_cells
+    global_connect
+    return 0
 }
 
 proc read_timing_libraries {} {
@@ -41,7 +54,8 @@ proc read_physical_libraries {} {
 proc read_constraints {} {
     set ::scan_enable_free 1
     read_sdc $::func_sdc
-    source $::platform_dir/setRC.tcl
+    # Wire RC fitted to sign-off's slow-corner extraction, in place of the platform's setRC.tcl
+    source $::block_dir/wire_rc.tcl
     set_dont_use $::dont_use_cells
 }
 

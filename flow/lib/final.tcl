@@ -10,5 +10,10 @@ source $block_dir/final.tcl
 # Save before the timing extraction, which keeps no router patches
 save_stage 6_final
 write_verilog $build_dir/6_final.v
-extract_parasitics -for_timing
+
+# Time the saved layout on one extraction, its capacitance scaled to each corner as sign-off does
+source [file join [file dirname [info script]] parasitics.tcl]
+dict for {corner spef} [extract_corner_spefs $build_dir/6_final {slow fast}] {
+    read_spef -corner $corner $spef
+}
 report_timing_summary 6_final

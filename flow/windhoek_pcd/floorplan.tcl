@@ -93,7 +93,7 @@ if {[lsort -integer [dict keys $moment_banks]] ne {0 1}} {
     error "u_moment has banks [dict keys $moment_banks], not 0 and 1"
 }
 
-# Size the outline from the start utilization at 1.4:1
+# Draw the outline frozen at RTL freeze
 set big_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set small_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
 set big_width [expr {[$big_master getWidth] / double($dbu)}]
@@ -101,29 +101,17 @@ set big_height [expr {[$big_master getHeight] / double($dbu)}]
 set small_width [expr {[$small_master getWidth] / double($dbu)}]
 set small_height [expr {[$small_master getHeight] / double($dbu)}]
 set keepout_area [expr {$keepout_width * $keepout_height}]
-set core_area [expr {$cell_area / $start_utilization + $sram_area + $keepout_area}]
-set m $die_margin
-set die_height [expr {(4.8 * $m + sqrt(23.04 * $m * $m - 5.6 * (4.0 * $m * $m - $core_area))) / 2.8}]
-set core_height [expr {$die_height - 2.0 * $m}]
-
-# A column must hold four pairs with at least the least channel
-set column_least [expr {4.0 * (2.0 * $big_height + $channel_min + 2.0 * $sram_halo)}]
-if {$core_height < $column_least} {
-    flow_note [format "core height %.1f um raised to %.1f um to hold a column" $core_height $column_least]
-    set core_height $column_least
-}
-set core_height [snap $core_height $row_height]
-set core_width [snap [expr {$aspect_ratio * ($core_height + 2.0 * $m) - 2.0 * $m}] $site_width]
-set margin_x [snap $m $site_width]
-set margin_y [snap $m $row_height]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
+set margin_x [snap $die_margin $site_width]
+set margin_y [snap $die_margin $row_height]
+set core_width [expr {$site_width * floor(($die_width - 2.0 * $margin_x) / $site_width + 1e-6)}]
+set core_height [expr {$row_height * floor(($die_height - 2.0 * $margin_y) / $row_height + 1e-6)}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-flow_note [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um" \
-    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
+set free_area [expr {$core_width * $core_height - $sram_area - $keepout_area}]
+flow_note [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um, utilization %.1f%% of the core less SRAMs and keep-out" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height [expr {100.0 * $cell_area / $free_area}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site CoreSite
 
@@ -186,20 +174,37 @@ set strong_x [expr {$core_x0 + $west_width + $sram_halo}]
 set weak_x [expr {$strong_x + $column_width + $middle_width}]
 
 # The lower SRAM of a pair is mirrored so that its pins face up into the shared channel.
-set channels {}
-foreach {cube column_x} [list u_cube_strong $strong_x u_cube_weak $weak_x] {
-    set banks [dict get $cube_banks $cube]
-    for {set k 0} {$k < 4} {incr k} {
-        set lower_y [expr {$core_y0 + $k * $pair_pitch + ($pair_pitch - $pair_height) / 2.0}]
-        set lower_y [expr {$core_y0 + [snap [expr {$lower_y - $core_y0}] $row_height]}]
-        set upper_y [expr {$core_y0 + $row_height * floor(($lower_y + $big_height + $channel - $core_y0) / $row_height)}]
-        set x [snap $column_x $site_width]
-        place_macro -macro_name [[dict get $banks $k] getName] -location [list $x $lower_y] -orientation MX -exact
-        place_macro -macro_name [[dict get $banks [expr {$k + 4}]] getName] -location [list $x $upper_y] \
-            -orientation R0 -exact
-        lappend channels [list $cube $k $x [expr {$lower_y + $big_height}] [expr {$x + $big_width}] $upper_y]
-    }
+# The strong column spreads its pairs over the core height.
+proc row_floor {y} {
+    expr {$::core_y0 + $::row_height * floor(($y - $::core_y0) / $::row_height + 1e-6)}
 }
+set channels {}
+set banks [dict get $cube_banks u_cube_strong]
+set x [snap $strong_x $site_width]
+for {set k 0} {$k < 4} {incr k} {
+    set lower_y [expr {$core_y0 + $k * $pair_pitch + ($pair_pitch - $pair_height) / 2.0}]
+    set lower_y [expr {$core_y0 + [snap [expr {$lower_y - $core_y0}] $row_height]}]
+    set upper_y [row_floor [expr {$lower_y + $big_height + $channel}]]
+    place_macro -macro_name [[dict get $banks $k] getName] -location [list $x $lower_y] -orientation MX -exact
+    place_macro -macro_name [[dict get $banks [expr {$k + 4}]] getName] -location [list $x $upper_y] -orientation R0 -exact
+    lappend channels [list u_cube_strong $k $x [expr {$lower_y + $big_height}] [expr {$x + $big_width}] $upper_y]
+}
+
+# The weak column stacks its pairs down from the core's top edge, backs two rows apart
+# Its lowest channel then opens above the keep-out, not into the corridor beside it, and the rows freed under
+# the column go to the middle strip's logic.
+set banks [dict get $cube_banks u_cube_weak]
+set x [snap $weak_x $site_width]
+set top [expr {$core_y1 - $row_height}]
+for {set k 3} {$k >= 0} {incr k -1} {
+    set upper_y [row_floor [expr {$top - $big_height}]]
+    set lower_y [row_floor [expr {$upper_y - $weak_channel - $big_height}]]
+    place_macro -macro_name [[dict get $banks $k] getName] -location [list $x $lower_y] -orientation MX -exact
+    place_macro -macro_name [[dict get $banks [expr {$k + 4}]] getName] -location [list $x $upper_y] -orientation R0 -exact
+    lappend channels [list u_cube_weak $k $x [expr {$lower_y + $big_height}] [expr {$x + $big_width}] $upper_y]
+    set top [expr {$lower_y - $back_gap_rows * $row_height}]
+}
+flow_note [format "weak column: band of %.1f um under its lowest pair" [expr {$lower_y - $sram_halo - $core_y0}]]
 foreach item $channels {
     lassign $item cube k x0 y0 x1 y1
     flow_note [format "%s pair %d channel %.2f um high" $cube $k [expr {$y1 - $y0}]]
@@ -238,7 +243,8 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # Thin out the rows between the backs of two pairs
 # These gaps are a few rows high, closed above and below up to Metal4, so a cell deep inside one
 # routes out sideways over hundreds of microns; full ones overflowed global routing.
-foreach {cube column_x} [list u_cube_strong $strong_x u_cube_weak $weak_x] {
+# The weak column's backs are too close for rows.
+foreach {cube column_x} [list u_cube_strong $strong_x] {
     set x [snap $column_x $site_width]
     for {set k 0} {$k < 3} {incr k} {
         set upper [dict get $cube_banks $cube [expr {$k + 4}]]

@@ -3,6 +3,7 @@
 source $block_dir/sram.tcl
 
 set pin_registers [place_pin_registers]
+lappend pin_registers {*}[place_half_registers]
 
 # Fence the west and east strips to their units, each with its half of the neighbouring column's end rows
 # The middle strip, the channels and the other halves stay open to the rest.
@@ -37,24 +38,116 @@ if {$strip_fences} {
         lassign $gap x0 y0 x1 y1
         lappend west_boxes [list $x0 $y0 [expr {($x0 + $x1) / 2}] $y1]
     }
+    # The east strip starts above the keep-out; the corridor beside the keep-out and the rows under the
+    # weak column belong to the middle strip
     set east_x0 [expr {$weak_x0 + $plan_column_width}]
-    set east_boxes [list [list [dbu $east_x0] [dbu $plan_keep_y1] [dbu $plan_core_x1] [dbu $plan_core_y1]] \
-                         [list [dbu $east_x0] [dbu $plan_core_y0] [dbu $plan_keep_x0] [dbu $plan_keep_y1]]]
-    foreach gap [column_gaps RM_IHPSG13_1P_512x64_c2_bm_bist [dbu $weak_x0] [dbu $plan_core_x1]] {
-        lassign $gap x0 y0 x1 y1
-        lappend east_boxes [list [expr {($x0 + $x1) / 2}] $y0 $x1 $y1]
-    }
+    set east_boxes [list [list [dbu $east_x0] [dbu $plan_keep_y1] [dbu $plan_core_x1] [dbu $plan_core_y1]]]
     fence west_strip $west_units $west_boxes
     fence east_strip $east_units $east_boxes
+}
+
+# Buffer every port but the clocks beside its pin
+# Port timing then does not follow the placement, and no long wire hangs on a pin as an antenna. A buffer
+# inside a fenced strip joins that strip's group, so that legalizing does not push it out.
+proc buffer_port_pins {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::port_buffer_cell]
+    set core [$block getCoreArea]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set buffers {}
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        if {$name in $::port_buffer_skip || [$port getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$port getNet]
+        if {$net eq "NULL"} {
+            error "place: port $name has no net to buffer"
+        }
+        set box [$port getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        set buffer [odb::dbInst_create $block $master "port_buffer_[llength $buffers]"]
+        set inner [odb::dbNet_create $block "port_buffer_[llength $buffers]_net"]
+        foreach term [$net getITerms] {
+            $term disconnect
+            $term connect $inner
+        }
+        if {[$port getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm X] connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        foreach group [$block getGroups] {
+            set region [$group getRegion]
+            if {$region eq "NULL"} {
+                continue
+            }
+            foreach area [$region getBoundaries] {
+                if {$x >= [$area xMin] && $x + $width <= [$area xMax] && $y >= [$area yMin] && $y + $height <= [$area yMax]} {
+                    $group addInst $buffer
+                    break
+                }
+            }
+        }
+        lappend buffers $buffer
+    }
+    flow_note "place: [llength $buffers] port buffers put beside their pins"
+    return $buffers
+}
+
+# Keep room for revision B beside the flops that it changes
+# Hard blockages just above and below each group of flops hold empty rows for the ECO's cells, within 20 um of
+# them; the ECO stage removes the blockages.
+proc keep_eco_room {pattern area} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin] / double($dbu))}]
+            set y0 [expr {min($y0, [$box yMin] / double($dbu))}]
+            set x1 [expr {max($x1, [$box xMax] / double($dbu))}]
+            set y1 [expr {max($y1, [$box yMax] / double($dbu))}]
+            incr flops
+        }
+    }
+    if {$flops == 0} {
+        error "place: no flop matches $pattern for the revision B room"
+    }
+    set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+    set rows [expr {min(int(ceil($area / (2.0 * max($x1 - $x0, 20.0) * $row_height))), 5)}]
+    set height [expr {$rows * $row_height}]
+    set width [expr {max($x1 - $x0, $area / (2.0 * $height))}]
+    set left [expr {($x0 + $x1 - $width) / 2.0}]
+    set right [expr {$left + $width}]
+    create_blockage -region [list $left $y1 $right [expr {$y1 + $height}]]
+    create_blockage -region [list $left [expr {$y0 - $height}] $right $y0]
+    flow_note [format "place: revision B room of 2 x %.0f um2 beside %d flops of %s at (%.1f %.1f) - (%.1f %.1f) um" \
+        [expr {$width * $height}] $flops $pattern $x0 $y0 $x1 $y1]
 }
 
 # First placement, only to give the scan flops their places
 global_placement -density $place_density
 scan_stitch
 scan_enable_tree
+lappend pin_registers {*}[buffer_port_pins]
 
 # Timing-driven placement with the chains in
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+foreach {pattern area} $eco_rooms {
+    keep_eco_room $pattern $area
+}
 foreach flop $pin_registers {
     $flop setPlacementStatus PLACED
 }

@@ -22,31 +22,20 @@ global_route -start_incremental
 global_route -end_incremental
 
 # Protect the gates of long nets with diodes on the global routes
-repair_antennas sg13g2_antennanp -ratio_margin 10
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
 global_connect
 
 # Fill before detailed routing; decap cells break Metal1 spacing here
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 
-# Signals stay on Metal1 to Metal5; TopMetal1 and TopMetal2 carry the power grid alone
-set route_layers [list -bottom_routing_layer Metal1 -top_routing_layer Metal5]
-detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 64 -droute_time_limit 5400 {*}$route_layers
+# Route to the end, with no time limit
+detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 64 \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
 
 # Repair antennas on the detailed routes, whose detours add metal, and route the changed nets again
-# Fillers come out first, so that the diodes find room beside their gates. The second routing starts from the
-# routed nets, and its limit keeps it from working over all the markers that the first one left.
-remove_fillers
-if {[repair_antennas sg13g2_antennanp -ratio_margin 10]} {
-    detailed_placement
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 64 -droute_time_limit 900 {*}$route_layers
-} else {
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-}
+repair_routed_antennas 900
 
 # Mend what the router left, then count markers and faults of the wiring
 tool_step route_mend

@@ -20,12 +20,26 @@ foreach master $sram_masters {
         lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
     }
 }
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+# Timing views as sign-off reads them: the platform's copies first, which differ from the kit's in their
+# tables, and the kit's where the platform has none
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
-    lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-    lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    foreach {corner list} {slow_1p08V_125C slow_libs typ_1p20V_25C typ_libs fast_1p32V_m55C fast_libs} {
+        set view $platform_dir/lib/${master}_$corner.lib
+        if {![file exists $view]} {
+            set view $kit/sg13g2_sram/lib/${master}_$corner.lib
+        }
+        lappend $list $view
+    }
 }
+
+# Extraction as sign-off does it: the kit's rules, the technology LEF's cut resistances in ohms, and the
+# capacitance scaled by a factor a corner
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_capacitance {slow 1.12 typ 1.00 fast 0.88}
 
 # Cells kept out of placement and repair
 # Clock gates come only from the RTL wrapper, scan flops only from the swap. Delay cells stay free for
@@ -34,18 +48,27 @@ set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
 }
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Layers
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
+# Signals stay on Metal1 to Metal5; TopMetal1 and TopMetal2 carry the power grid alone
+set route_bottom_layer Metal1
+set route_top_layer Metal5
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # Floorplan targets
+# The outline was frozen at RTL freeze from 62% starting utilization at 1.4:1
+set die_width 2912.16
+set die_height 2082.78
 set aspect_ratio 1.4
 set start_utilization 0.62
 set strip_density_limit 0.65
@@ -56,6 +79,9 @@ set keepout_height 300.0
 set keepout_corridor 60.0
 set channel_min 80.0
 set channel_max 110.0
+# The weak column's pairs stack down from the top edge with their backs this many rows apart
+set weak_channel 95.9
+set back_gap_rows 2
 set sram_halo 3.0
 # Most cell density, in percent, in the rows between the backs of two pairs
 set back_gap_density 30
@@ -88,12 +114,21 @@ set scan_twins {
 # Fence the west and east strips to their units
 set strip_fences 1
 set place_density 0.70
+# Port buffers; the clocks have their trees
+set port_buffer_cell sg13g2_buf_4
+set port_buffer_skip {clk pclk}
+# Room for revision B in um2, by the flops it goes beside: the rounding at the notch output word register
+# (about 250 cells, at 70% density), and the CTRL write and read-back of the new bit beside CTRL.enable
+set eco_rooms {
+    {u_notch.g_stream*u_word.word*} 3600.0
+    {u_regs.enable*} 700.0
+}
 set hold_margin 0.1
 set setup_margin 0.0
-# Margins on extracted wires: the slow corner's SRAM input holds are exact there, and the flow's extraction
-# read the read-back path across the weak column 65 ps better than sign-off (run route_l1_r1)
+# Margins of the repair round on extracted wires: the slow corner's SRAM input holds are exact there, and the
+# round extracts at the nominal corner, 12% below sign-off's slow capacitance
 set routed_hold_margin 0.05
-set routed_setup_margin 0.08
+set routed_setup_margin 0.12
 
 # Clock tree
 set cts_cluster_size 8

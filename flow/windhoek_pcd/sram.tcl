@@ -79,3 +79,57 @@ proc column_gaps {master x_min x_max} {
     lappend gaps [list $x0 $y1 $x1 [$core yMax]]
     return $gaps
 }
+
+# Put each read half register between the two capture flops that feed it, in the middle of their channel
+# It takes one of the two captured words of its pair, so only 64 wires leave a channel's mouth.
+proc place_half_registers {} {
+    set block [ord::get_db_block]
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_cube_(strong|weak)\.g_pair} [$inst getName]] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set sources [fixed_fanin_flops [[$inst findITerm D] getNet] 3]
+        if {[llength $sources] == 0} {
+            error "no capture flop found ahead of [$inst getName]"
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach flop $sources {
+            lassign [$flop getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $inst setLocation [expr {$sum_x / [llength $sources]}] [expr {$sum_y / [llength $sources]}]
+        $inst setPlacementStatus FIRM
+        lappend placed $inst
+    }
+    flow_note "place: [llength $placed] read half registers put between their capture flops"
+    return $placed
+}
+
+# Fixed flops that drive a net through at most the given number of gates
+proc fixed_fanin_flops {net depth} {
+    set found {}
+    if {$net eq "NULL" || $depth < 0} {
+        return $found
+    }
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            if {[$inst getPlacementStatus] eq "FIRM"} {
+                lappend found $inst
+            }
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                lappend found {*}[fixed_fanin_flops [$input getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
