@@ -81,6 +81,65 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
     finding [expr {$used >= 0.60 && $used <= 0.80}] [format "placed utilization %.1f%% (60 to 80%%)" [expr {100 * $used}]]
 }
 
+# Cell density by region of the plan, once placed
+# These figures are notes for the specification's strip sizes; the 65% of the plan cannot hold in the frozen die.
+proc region_density {region} {
+    set block [ord::get_db_block]
+    set rows 0.0
+    foreach row [$block getRows] {
+        set box [box_of [$row getBBox]]
+        if {[overlap $box $region]} {
+            lassign $box bx0 by0 bx1 by1
+            lassign $region rx0 ry0 rx1 ry1
+            set rows [expr {$rows + (min($bx1, $rx1) - max($bx0, $rx0)) * (min($by1, $ry1) - max($by0, $ry0))}]
+        }
+    }
+    set cells 0.0
+    lassign $region rx0 ry0 rx1 ry1
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} {
+            continue
+        }
+        lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [expr {($y0 + $y1) / 2.0}]
+        if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+            set cells [expr {$cells + ($x1 - $x0) * ($y1 - $y0)}]
+        }
+    }
+    list $cells $rows
+}
+set plan_file [file join $::env(FLOW_BUILD) floorplan_plan.tcl]
+if {$::env(CHECK_STAGE) ne "floorplan" && [file exists $plan_file]} {
+    source $plan_file
+    set strong_x0 [expr {$plan_strong_x - $sram_halo}]
+    set strong_x1 [expr {$strong_x0 + $plan_column_width}]
+    set weak_x0 [expr {$plan_weak_x - $sram_halo}]
+    set weak_x1 [expr {$weak_x0 + $plan_column_width}]
+    set weak_bottom $plan_core_y1
+    foreach inst [$block getInsts] {
+        lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+        if {[[$inst getMaster] isBlock] && $x0 >= $weak_x0 && $x1 <= $weak_x1} {
+            set weak_bottom [expr {min($weak_bottom, $y0 - $sram_halo)}]
+        }
+    }
+    foreach {name region} [list \
+            "west strip" [list $plan_core_x0 $plan_core_y0 $strong_x0 $plan_core_y1] \
+            "strong column channels" [list $strong_x0 $plan_core_y0 $strong_x1 $plan_core_y1] \
+            "middle strip" [list $strong_x1 $plan_core_y0 $weak_x0 $plan_core_y1] \
+            "band under the weak column" [list $weak_x0 $plan_core_y0 $plan_keep_x0 $weak_bottom] \
+            "corridor beside the keep-out" [list $weak_x1 $weak_bottom $plan_keep_x0 $plan_keep_y1] \
+            "weak column channels" [list $weak_x0 $weak_bottom $weak_x1 $plan_core_y1] \
+            "east strip" [list $weak_x1 $plan_keep_y1 $plan_core_x1 $plan_core_y1]] {
+        lassign [region_density $region] cells rows
+        set text [format "%s: %.0f um2 of cells in %.0f um2 of rows, %.1f%%" $name $cells $rows \
+            [expr {$rows > 0 ? 100.0 * $cells / $rows : 0.0}]]
+        puts "check_floorplan: note $text"
+        lappend ::findings "note $text"
+    }
+}
+
 # Macros: R0 or MX only, and at least 40 um of channel in front of each pin edge
 set macros {}
 foreach inst [$block getInsts] {

@@ -44,25 +44,46 @@ proc load_count {net} {
 dict for {name item} $sram_clocks {
     lassign $item term old_net
     set inst [$block findInst $name]
-    set target $old_net
+    set flop ""
     foreach data [$inst getITerms] {
         if {[string match A_DOUT* [[$data getMTerm] getName]]} {
             set flop [pin_register $data]
             if {$flop ne ""} {
-                set target [[$flop findITerm CLK] getNet]
-                for {set level 0} {$level < $sram_clock_lead_levels && $target ne ""} {incr level} {
-                    set target [driver_input_net $target]
-                }
-                while {$target ne "" && [load_count $target] >= 8} {
-                    set target [driver_input_net $target]
-                }
-                if {$target eq ""} {
-                    set target $old_net
-                }
                 break
             }
         }
     }
+    if {$flop eq ""} {
+        error "cts: no capture flop on the read data of $name"
+    }
+
+    # Nets from the capture flops' leaf up to the root
+    set chain [list [[$flop findITerm CLK] getNet]]
+    while {[set up [driver_input_net [lindex $chain end]]] ne ""} {
+        lappend chain $up
+    }
+
+    # Take the lead level, or the nearest net above it with room; failing that, the nearest below it
+    set target ""
+    set lead [expr {min($sram_clock_lead_levels, [llength $chain] - 1)}]
+    for {set level $lead} {$level < [llength $chain]} {incr level} {
+        if {[load_count [lindex $chain $level]] < 8} {
+            set target [lindex $chain $level]
+            break
+        }
+    }
+    if {$target eq ""} {
+        for {set level [expr {$lead - 1}]} {$level >= 0} {incr level -1} {
+            if {[load_count [lindex $chain $level]] < 8} {
+                set target [lindex $chain $level]
+                break
+            }
+        }
+    }
+    if {$target eq ""} {
+        error "cts: every clock net ahead of the capture registers of $name has eight loads"
+    }
     $term connect $target
+    flow_note "cts: $name clocked from [$target getName], [expr {$level}] levels above its capture registers' leaf"
 }
 flow_note "cts: SRAM clock pins joined ahead of their capture registers' leaves"

@@ -3,6 +3,20 @@
 source $block_dir/sram.tcl
 
 set pin_registers [place_pin_registers]
+
+# Keep repair off the SRAMs' read data, which must go straight into the capture flops
+set read_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                [$term getNet] setDoNotTouch 1
+                incr read_nets
+            }
+        }
+    }
+}
+flow_note "place: $read_nets SRAM read data nets kept from repair"
 lappend pin_registers {*}[place_half_registers]
 
 # Fence the west and east strips to their units, each with its half of the neighbouring column's end rows
