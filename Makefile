@@ -11,6 +11,7 @@ include tb/bench.mk
 include tb/scan.mk
 include scripts/clock_report.mk
 include flow/views.mk
+include eco/revb.mk
 .DEFAULT_GOAL := all
 
 FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD) FLOW_TOOL_STEPS=$(PNR_HOOKS)

@@ -290,7 +290,8 @@ number.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``enable``: accept input beats
+     - bit 0 ``enable``: accept input beats; bit 1 ``round``: round the weak
+       samples (revision B, see Revision B)
    * - 0x004
      - ``STATUS``
      - RO
@@ -348,14 +349,15 @@ A read of ``SWHITE`` or ``WWHITE`` returns the 12-bit field zero-extended.
 
 The configuration registers (``CTRL``, ``LEAK``, the codes and the whitening
 matrices) take effect in the cycle after the write. The core reads ``LEAK``,
-the codes and the matrices while it works, so they can be written only while
-``CTRL.enable`` is 0 and ``STATUS.busy`` is 0. A write to ``LEAK``,
-``SCODE``, ``WCODE``, ``SWHITE`` or ``WWHITE`` at any other time ends with
-``apb_slverr`` and has no effect. Reads of them are always allowed, and
-``CTRL``, ``SATCNT`` and ``FRAMEERR`` can be written at any time. To change
-the configuration, clear ``CTRL.enable``, let the source finish the segment
-it has begun, wait until ``STATUS.busy`` reads 0, write the new values and
-set ``CTRL.enable`` again.
+the codes, the matrices and ``CTRL.round`` while it works, so they can be
+changed only while ``CTRL.enable`` is 0 and ``STATUS.busy`` is 0. A write to
+``LEAK``, ``SCODE``, ``WCODE``, ``SWHITE`` or ``WWHITE`` at any other time
+ends with ``apb_slverr`` and has no effect. Reads of them are always allowed.
+``CTRL``, ``SATCNT`` and ``FRAMEERR`` can be written at any time, except that
+a write to ``CTRL`` that would change ``round`` follows the rule of the
+tables (see Revision B). To change the configuration, clear ``CTRL.enable``,
+let the source finish the segment it has begun, wait until ``STATUS.busy``
+reads 0, write the new values and set ``CTRL.enable`` again.
 
 An APB access takes several ``pclk`` cycles (up to seven at the nominal
 clocks), since each one crosses into the ``clk`` domain and back, and the
@@ -497,7 +499,37 @@ The weak record carries these with the strong trip's centre. ``a0`` and
 Revision B
 ----------
 
-Revision B adds ``CTRL.round`` (bit 1, RW, reset 0). While it is 0 the design
-behaves as revision A. While it is 1, step 5 of the notch rounds ``Z / 32`` to
-the nearest integer, ties to even, and clamps it to ``[-32768, 32767]``. In
-revision A, bit 1 of ``CTRL`` reads 0 and ignores writes.
+Revision B adds ``CTRL.round`` (bit 1, RW, reset 0). ``rst_n`` clears it
+with the other configuration registers.
+
+While ``CTRL.round`` is 0, the design behaves exactly as revision A, and
+step 5 of the notch truncates. While it is 1, step 5 rounds ``Z / 32`` to the
+nearest integer, ties to even, and clamps the result to ``[-32768, 32767]``,
+for ``Iw`` and ``Qw`` alike::
+
+    q  = Z >> 5,  f = Z - 32 q                 (0 <= f <= 31)
+    q' = q + 1    if f > 16, or f = 16 and q is odd
+         q        otherwise
+    Iw = sat(q', 16) for Z = Zr,  Qw = sat(q', 16) for Z = Zi
+
+For example ``Z / 32`` = 2.5 gives 2, 3.5 gives 4, -2.5 gives -2, 2.53
+gives 3, 32767.5 gives 32767 and -32768.5 gives -32768. The strong records
+are the same in both revisions.
+
+``CTRL.round`` can change only while the core is idle, so every sample of a
+segment is cut the same way. A write to ``CTRL`` whose bit 1 differs from
+``CTRL.round`` while ``CTRL.enable`` is 1 or ``STATUS.busy`` is 1, as they
+stand when the core takes the write, ends with ``apb_slverr`` and has no
+effect: neither ``enable`` nor ``round`` changes. A write to ``CTRL`` whose
+bit 1 equals ``CTRL.round`` is performed at any time, as in revision A, so
+``CTRL.enable`` can be cleared and set while ``round`` is held. While
+``CTRL.enable`` and ``STATUS.busy`` are both 0, every write to ``CTRL`` is
+performed, and ``round`` and ``enable`` can be set in one write.
+
+To change ``CTRL.round``, clear ``CTRL.enable`` (writing the present
+``round``), let the source finish the segment it has begun, wait until
+``STATUS.busy`` reads 0, then write ``CTRL`` with the new ``round`` and
+``enable`` set.
+
+In revision A, bit 1 of ``CTRL`` reads 0 and ignores writes, and a write to
+``CTRL`` never ends with ``apb_slverr``, whatever its bit 1.

@@ -346,6 +346,119 @@ def case_fullscale(rng):
     return totals
 
 
+# Cut classes of the rounding case, by the five bits that the cut drops: ties,
+# one dropped bit above a tie at a time, just below a tie, none, all, and
+# values at and beyond the 16-bit limits
+CUT_CLASSES = ('tie_even', 'tie_odd', 'above_1', 'above_2', 'above_4', 'above_8', 'below', 'whole', 'top',
+               'edge', 'clamp')
+
+
+def cut_class(z):
+    whole, rest = z >> 5, z & 31
+    inside = abs(whole) < 32767
+    return {'tie_even': inside and rest == 16 and whole % 2 == 0,
+            'tie_odd': inside and rest == 16 and whole % 2 == 1,
+            'above_1': inside and rest == 17,
+            'above_2': inside and rest == 18,
+            'above_4': inside and rest == 20,
+            'above_8': inside and rest == 24,
+            'below': inside and rest == 15,
+            'whole': inside and rest == 0,
+            'top': inside and rest == 31,
+            'edge': whole in (32767, 32768, -32768, -32769),
+            'clamp': abs(whole) > 32800 and abs(whole) < 46000}
+
+
+def crafted_rounding_segment(rng, rotation):
+    # A tone at bin 16 passes the notch unchanged when the centre is 0, so the
+    # recohere of pulse p is P[rotation] times 32 b (-1)^p. With rotation 8
+    # (cos = sin) the cut of I depends on u = br - bi and that of Q on v = br + bi.
+    phasor = int(model.PHASOR[0][rotation])
+    assert phasor == int(model.PHASOR[1][rotation])
+
+    def cut_value(difference):
+        return int(model.rnd(32 * phasor * difference, model.PHASOR_FRACTION))
+
+    def find(name, start, parity=None, limit=65534):
+        for step in range(70000):
+            for value in (start + step, start - step):
+                if abs(value) > limit or (parity is not None and value % 2 != parity):
+                    continue
+                if cut_class(cut_value(value))[name]:
+                    return value
+        raise AssertionError('no input reaches cut class ' + name)
+
+    def start_for(name, room):
+        sign = 1 if rng.integers(2) else -1
+        if name == 'edge':
+            return sign * int(46341 + rng.integers(2))
+        if name == 'clamp':
+            return sign * int(rng.integers(50000, 60000))
+        return sign * int(rng.integers(min(10000, room // 2), min(30000, room)))
+
+    # Sub-gates 0 to 2: one tone each, with I and Q in different cut classes
+    i = np.zeros((model.PULSES, model.GATES, model.SUBGATES), dtype=np.int64)
+    q = np.zeros_like(i)
+    alternating = np.where(np.arange(model.PULSES) % 2 == 0, 1, -1)
+    expected = {}
+    for g in range(model.GATES):
+        for s in range(3):
+            slot = 3 * g + s
+            i_class = CUT_CLASSES[slot % len(CUT_CLASSES)]
+            q_class = CUT_CLASSES[(slot + 3) % len(CUT_CLASSES)]
+            # Place the component that leaves 16 bits first, the other in the room left
+            if q_class in ('edge', 'clamp'):
+                v = find(q_class, start_for(q_class, 30000))
+                room = 65534 - abs(v) - 64
+                u = find(i_class, start_for(i_class, room), parity=v % 2, limit=room)
+            else:
+                u = find(i_class, start_for(i_class, 30000))
+                room = 65534 - abs(u) - 64
+                v = find(q_class, start_for(q_class, room), parity=u % 2, limit=room)
+            br, bi = (u + v) // 2, (v - u) // 2
+            assert max(abs(br), abs(bi)) <= 32767
+            i[:, g, s] = br * alternating
+            q[:, g, s] = bi * alternating
+            expected[(g, s)] = [(cut_value(u), cut_value(v)), (cut_value(-u), cut_value(-v))]
+
+    # Sub-gate 3: a strong DC that alone sets the centre to 0
+    i[:, :, 3] = rng.integers(16000, 24000, model.GATES)[None, :]
+    return i, q, expected
+
+
+def case_rounding(rng):
+    # Identity cohere, strong whitening that reads sub-gate 3 only, weak whitening identity
+    rotation = 8
+    scode = np.zeros(model.PULSES, dtype=np.int64)
+    wcode = np.full(model.PULSES, (-rotation) % 64, dtype=np.int64)
+    swhite = np.zeros((4, 4), dtype=np.int64)
+    swhite[:, 3] = 1024
+    wwhite = 1024 * np.eye(4, dtype=np.int64)
+    config = model.Config(scode, wcode, swhite, wwhite, 0, 0)
+    i, q, expected = crafted_rounding_segment(rng, rotation)
+
+    # Check that the recohere meets the crafted values, then count the cut classes
+    ic, qc, _ = model.cohere(i, q, scode)
+    _, _, stats = model.process_segment(i, q, config, 0)
+    assert all(c == 0 for c in stats['centres'])
+    ar, ai = model.forward(np.transpose(ic, (1, 2, 0)), np.transpose(qc, (1, 2, 0)))
+    keep = model.mask_keep(np.asarray(stats['centres']))[:, None, :]
+    ar, ai = model.inverse(np.where(keep, ar, 0), np.where(keep, ai, 0))
+    zr, zi = model.recohere(ar, ai, scode, wcode)
+    counts = dict.fromkeys(CUT_CLASSES, 0)
+    for (g, s), values in expected.items():
+        for p in range(model.PULSES):
+            assert (zr[g, s, p], zi[g, s, p]) == values[p % 2], 'recohere of gate %d sub-gate %d' % (g, s)
+            for z in values[p % 2]:
+                for name in CUT_CLASSES:
+                    counts[name] += cut_class(z)[name]
+    assert not zr[:, 3, :].any() and not zi[:, 3, :].any()
+    assert all(counts[name] > 0 for name in CUT_CLASSES)
+    note = 'cut classes: ' + ', '.join('%s %d' % (name, counts[name]) for name in CUT_CLASSES)
+    return write_case('rounding', config, segment_lines(i, q), distinct_tags(rng, 1),
+                      extra_revision_b=True, note=note)
+
+
 def main():
     rng = np.random.default_rng(SEED)
     print('writing cases to %s' % CASES)
@@ -354,6 +467,7 @@ def main():
     case_fullscale(rng)
     case_config2(rng)
     case_framing(rng, config)
+    case_rounding(rng)
     total = 0
     for name in sorted(os.listdir(CASES)):
         folder = os.path.join(CASES, name)

@@ -146,6 +146,15 @@ def check_truncation():
                              -32768, -32768, -32768, -32768, 32767, -32768]
     assert list(clamped) == [False] * 9 + [True, True, False, False, False, True, True, True]
 
+    # Just below and above a tie, from even and odd whole parts, on I and on Q
+    near = np.array([15, 17, 47, 49, -15, -17, -47, -49])
+    for part in (0, 1):
+        pair = (near, near * 0) if part == 0 else (near * 0, near)
+        truncated = model.truncate(*pair)[part]
+        rounded = model.truncate(*pair, round_b=1)[part]
+        assert list(truncated) == [0, 0, 1, 1, -1, -1, -2, -2]
+        assert list(rounded) == [0, 1, 1, 2, 0, -1, -1, -2]
+
 
 def check_leakage():
     strong = (np.array([1000, 0, 65536]), np.array([-(1 << 21), 100, 0]), np.array([0, -(1 << 21), 5]))
@@ -223,8 +232,12 @@ def check_cases():
         assert counts == [totals['segments'], totals['satcnt'], totals['frame_errors'],
                           one_lane['frame_errors']]
         if os.path.exists(os.path.join(folder, 'expect_weak_revb.hex')):
-            _, weak_b, _ = model.run_stream(gen_cases.lines_to_samples(lines), tags, config.revision_b())
+            revision_b = config.revision_b()
+            strong_b, weak_b, _ = model.run_stream(gen_cases.lines_to_samples(lines), tags, revision_b)
+            assert strong_b == read_hex(os.path.join(folder, 'expect_strong_revb.hex'))
             assert weak_b == read_hex(os.path.join(folder, 'expect_weak_revb.hex'))
+            writes_b = read_hex(os.path.join(folder, 'regs_revb.hex'))
+            assert writes_b == [(a << 32) | d for a, d in revision_b.register_writes() + [(0xFFF, 0)]]
         print('    %s: %d records per trip' % (name, len(strong)))
 
 

@@ -1,0 +1,76 @@
+# Revision B: rounding in the notch output word register
+
+# Revision B is revision A's RTL and testbench with the patches in eco/ applied,
+# in copies beside revision A's build. rtl/ and tb/ are never changed.
+REVB_BUILD ?= $(BUILD)_revb
+REVB_RTL_PATCH = eco/revb.patch
+REVB_BENCH_PATCH = eco/revb_bench.patch
+REVB_RTL = $(patsubst rtl/%,$(REVB_BUILD)/rtl/%,$(RTL_FILES))
+REVB_BENCH_FILE = $(REVB_BUILD)/tb/windhoek_pcd_tb.sv
+REVB_BENCH_RUNS = $(BENCH_RUNS) round
+REVB_UNIT_TOP = pcd_notch_word_tb
+REVB_UNIT_BUILD = $(REVB_BUILD)/unit
+
+.PHONY: revb revb-rtl revb-bench revb-bench-sim revb-unit revb-unit-test
+
+revb: revb-unit revb-unit-test revb-bench
+
+# Copy the RTL and apply the patch; files.f names the copies
+revb-rtl: $(REVB_BUILD)/rtl/files.f
+$(REVB_BUILD)/rtl/files.f: rtl/files.f $(RTL_FILES) $(REVB_RTL_PATCH)
+	@rm -rf $(REVB_BUILD)/rtl
+	@mkdir -p $(REVB_BUILD)
+	cp -r rtl $(REVB_BUILD)/rtl
+	patch -d $(REVB_BUILD) -p1 --no-backup-if-mismatch < $(REVB_RTL_PATCH)
+	sed -e 's:^rtl/:$(REVB_BUILD)/rtl/:' rtl/files.f > $@.new
+	mv $@.new $@
+
+# Copy the testbench and apply its patch
+$(REVB_BENCH_FILE): tb/windhoek_pcd_tb.sv $(REVB_BENCH_PATCH)
+	@rm -rf $(REVB_BUILD)/tb
+	@mkdir -p $(REVB_BUILD)/tb
+	cp tb/windhoek_pcd_tb.sv $(REVB_BUILD)/tb/
+	patch -d $(REVB_BUILD) -p1 --no-backup-if-mismatch < $(REVB_BENCH_PATCH)
+
+# Run the testbench on revision B through tb/bench.mk, in a build folder of its own
+REVB_BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk BENCH_RTL="$(REVB_RTL)" \
+	BENCH_BUILD=$(REVB_BUILD)/bench BENCH_RUNS="$(REVB_BENCH_RUNS)" BENCH_THREADS=$(BENCH_THREADS) \
+	'BENCH_SOURCES=$$(BENCH_RTL) $$(BENCH_SRAM_MODELS) $$(BENCH_CELL_MODELS) $(REVB_BENCH_FILE)'
+
+revb-bench: $(REVB_BUILD)/rtl/files.f $(REVB_BENCH_FILE)
+	$(REVB_BENCH_MAKE) bench
+
+revb-bench-sim: $(REVB_BUILD)/rtl/files.f $(REVB_BENCH_FILE)
+	$(REVB_BENCH_MAKE) bench-sim
+
+# Directed and random cases of the word register alone, built through tb/bench.mk
+REVB_UNIT_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk BENCH_TOP=$(REVB_UNIT_TOP) BENCH_THREADS=$(BENCH_THREADS)
+
+revb-unit: $(REVB_BUILD)/rtl/files.f
+	$(REVB_UNIT_MAKE) BENCH_BUILD=$(REVB_UNIT_BUILD) \
+		"BENCH_SOURCES=$(REVB_BUILD)/rtl/pcd_notch_word.sv eco/$(REVB_UNIT_TOP).sv" $(REVB_UNIT_BUILD)/verilator/$(REVB_UNIT_TOP)
+	$(REVB_UNIT_BUILD)/verilator/$(REVB_UNIT_TOP) > $(REVB_UNIT_BUILD)/unit.log 2>&1; status=$$?; \
+		grep -v '^- ' $(REVB_UNIT_BUILD)/unit.log; \
+		[ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(REVB_UNIT_BUILD)/unit.log | tail -1)" = "UNIT PASS" ]
+
+# The unit testbench must fail on each broken copy of the word register that
+# eco/revb_unit_faults.sed lists, one sed expression a line
+revb-unit-test: $(REVB_BUILD)/rtl/files.f
+	@failed=0; number=0; \
+	while read -r expression; do \
+	  case "$$expression" in ''|'#'*) continue;; esac; \
+	  number=$$((number + 1)); folder=$(REVB_UNIT_BUILD)/fault_$$number; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  sed -e "$$expression" $(REVB_BUILD)/rtl/pcd_notch_word.sv > $$folder/pcd_notch_word.sv; \
+	  if cmp -s $$folder/pcd_notch_word.sv $(REVB_BUILD)/rtl/pcd_notch_word.sv; then \
+	    echo "fault $$number changes nothing: $$expression"; failed=1; continue; fi; \
+	  $(REVB_UNIT_MAKE) BENCH_BUILD=$$folder \
+	    "BENCH_SOURCES=$$folder/pcd_notch_word.sv eco/$(REVB_UNIT_TOP).sv" $$folder/verilator/$(REVB_UNIT_TOP) \
+	    > $$folder/build.log 2>&1 || { echo "fault $$number: build failed"; failed=1; continue; }; \
+	  $$folder/verilator/$(REVB_UNIT_TOP) > $$folder/unit.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$folder/unit.log | tail -1)" = "UNIT PASS" ]; then \
+	    echo "fault $$number survives: $$expression"; failed=1; \
+	  else \
+	    echo "fault $$number caught: $$(grep -m1 'UNIT FAIL' $$folder/unit.log)"; fi; \
+	done < eco/revb_unit_faults.sed; \
+	[ $$number -gt 0 ] && [ $$failed -eq 0 ] && echo "the unit testbench fails on all $$number faults, as it must"
