@@ -1,0 +1,314 @@
+Windhoek-PCD integration
+========================
+
+Windhoek-PCD is a hard block of one level, ``windhoek_pcd``, in IHP SG13G2.
+Its die is 2,912.16 x 2,082.78 um with a 400 x 300 um keep-out at the
+south-east corner, and it holds 18 SRAMs and about 100,000 cells. You route
+to its signal pins on Metal2 and Metal3 at its edges, and you feed it from the
+TopMetal2 straps that cross it. This guide gives what
+you need to place, connect, power and time it. ``interface.rst`` gives the
+behaviour at the ports and registers, and ``spec.rst`` the design.
+
+Figures taken from a layout come from run ``route_l1_r8``. Coordinates are
+in um from the die's lower-left corner.
+
+Pins
+----
+
+Signal pins stand only on the edges of the logic strips. Each input budget
+is the time that the chip's logic may take after the clock edge, and each
+output budget is the time that the chip's logic needs before the next edge.
+Both count from the mean clock arrival at the block's registers, with a
+``sg13g2_buf_4`` driving every input and 20 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (run ``route_l1_r8``)
+     - Clock
+     - Budget in / out (func)
+   * - West (x = 0)
+     - ``in_valid``, ``in_ready``, ``in_first``, ``in_data[31:0]``,
+       ``in_tag[15:0]``
+     - Metal3
+     - y = 669.90 to 1,535.94
+     - ``clk``
+     - 3.1 ns / 3.1 ns
+   * - West (x = 0)
+     - ``clk`` (y = 1,110.90), ``rst_n`` (y = 1,642.62)
+     - Metal3
+     - 
+     - 
+     - 
+   * - North (y = 2,082.78)
+     - ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[11:0]``,
+       ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``,
+       ``apb_slverr``
+     - Metal2
+     - x = 880.80 to 1,399.20
+     - ``pclk``
+     - 11 ns / 11 ns
+   * - North (y = 2,082.78)
+     - ``pclk`` (x = 1,356.00), ``presetn`` (x = 1,286.88)
+     - Metal2
+     - 
+     - 
+     - 
+   * - East (x = 2,912.16)
+     - ``rec_valid``, ``rec_ready``, ``rec_data[95:0]``
+     - Metal3
+     - y = 320.46 to 532.98
+     - ``clk``
+     - 3.85 ns / 3.85 ns
+   * - South (y = 0)
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
+     - Metal2
+     - x = 880.80 to 1,039.20
+     - ``clk``, chain 15 on ``pclk``
+     - 3.0 ns / 3.0 ns (16 ns / 16 ns in shift)
+
+``scan_en`` has a budget of 0 ns on both clocks, so it must settle well
+before a capture edge. ``test_mode`` is static in each mode. The exact
+position of every pin is in the abstract LEF (Views below).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function (func)
+     - Shift
+   * - ``clk``
+     - Core clock, 130 MHz (7.692 ns)
+     - 25 MHz
+   * - ``pclk``
+     - APB clock, 50 MHz (20 ns), asynchronous to ``clk``
+     - 25 MHz
+   * - ``rst_n``
+     - Core reset, active low
+     - Passed to the registers while ``test_mode`` is high
+   * - ``presetn``
+     - APB reset, active low
+     - Passed to the registers while ``test_mode`` is high
+
+The block's constraints take a clock uncertainty of 0.23 ns for setup and
+0.05 ns for hold on both clocks. The two clocks meet only in the APB
+handshake inside the block, so you need no timing relation between them. The
+clock tree's root is near the centre of the middle strip, fed from ``clk`` on
+the west edge.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Both must stay low for at least 100 ns (five
+``pclk`` cycles, thirteen ``clk`` cycles). They may be asserted in any order
+and overlap in any way.
+
+While ``rst_n`` alone is low, ``in_ready`` and ``rec_valid`` are low and every
+core register, the configuration registers included, returns to its reset
+value. Segments in flight and records not yet delivered are lost. The APB side
+keeps running, and an access that starts while the core is in reset, or waits
+on the core when ``rst_n`` falls, ends with ``apb_slverr`` and has no effect.
+An access that starts within five ``pclk`` cycles after ``rst_n`` rises may
+also end with ``apb_slverr``, again with no effect.
+
+While ``presetn`` alone is low, ``apb_ready`` and ``apb_slverr`` are low and
+the APB bridge returns to idle. The core keeps processing. A write under way
+when ``presetn`` falls is performed whole or not at all. After ``presetn``
+rises, the bridge starts the next access only once the core has finished the
+previous one.
+
+Scan
+----
+
+The block has 16 scan chains of rising-edge scan flops, stitched by location,
+with no inversion along any chain. Shift both clocks at 25 MHz with
+``scan_en`` and ``test_mode`` high. ``test_mode`` makes the reset
+synchronizers pass their ports through and opens the clock gates, so the
+tester controls reset during scan. In functional use both ports must be low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain (run ``route_l1_r8``)
+   * - 0 to 14
+     - ``clk``
+     - 1,389 in chains 3, 7, 11 and 14, 1,388 in the others
+   * - 15
+     - ``pclk``
+     - 84
+
+That is 20,908 flops, every register of the design.
+
+Power
+-----
+
+The block has one supply, ``VDD`` with ``VSS``. Its supply pins are the
+TopMetal2 straps of its grid, 2.2 um wide, which run east to west across
+the die at a pitch of 75.6 um per net, ``VDD`` and ``VSS`` alternating 37.8 um
+apart. Each strap has pin shapes at both the west and the east die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Strap centres
+   * - ``VDD``
+     - 27
+     - y = 62.74 to 2,028.34
+   * - ``VSS``
+     - 28
+     - y = 24.94 to 2,066.14
+
+The four straps of each net below y = 300 stop at x = 2,510.16, 2 um west of
+the keep-out, so they can be fed only from the west edge. Connect your grid
+to the strap ends at both edges, or to the straps along their length from
+your own TopMetal2 or a layer above.
+
+The block's sign-off on run ``route_l1_r8`` gave a static IR drop of 1.34% on
+``VDD`` (16.1 mV) and 1.24% on ``VSS`` (14.9 mV) at the typical corner, with
+the block fed only at the 50 ``VDD`` and 52 ``VSS`` strap ends at the die
+edges. The drops of the levels add, so of the 3% per rail your grid may drop
+at most 1.66% on ``VDD`` and 1.76% on ``VSS`` up to those strap ends.
+
+Keep-out
+--------
+
+The 400 x 300 um rectangle at the south-east corner (x = 2,512.16 to
+2,912.16, y = 0 to 300) is kept free for the chip's calibration fuse bank at
+the die edge. The block has no cells, wires, straps or pins in it, on any
+layer, and the abstract LEF has no obstruction in it. You can place the fuse
+bank there and route to it on any layer. Note that the block's outline in the
+LEF is still the whole rectangle, so your placer must be told that the fuse
+bank may overlap the block there.
+
+SRAMs
+-----
+
+The block holds sixteen ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (the two sample
+cubes) and two ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (the moment store). Their
+test port is tied off inside the block and is not brought out, so the chip
+cannot run the SRAMs' built-in test through this block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin
+     - Tied to
+     - Reason
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``
+     - 0
+     - Test port off
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - all 0
+     - Test port off
+   * - ``A_BM``
+     - all 1
+     - Whole words are always written
+   * - ``A_DLY``
+     - 1
+     - As the SRAM datasheet requires
+
+Views
+-----
+
+``make views`` writes the hand-off views of revision A into
+``build/windhoek_pcd/views``, and ``make views-revb`` those of revision B into
+``build/windhoek_pcd_revb/views``. Each corner's Liberty and SPEF come from a
+session with that corner alone, and each mode's SDC from a session of its
+own. Every SDC is written whole: it reads with the netlist and a corner's
+Liberty alone and sources no other file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``windhoek_pcd.gds``
+     - Layout, with the kit's cells and SRAMs merged in
+   * - ``windhoek_pcd.lef``
+     - Abstract: outline, pins, supply straps and obstructions
+   * - ``windhoek_pcd.v``
+     - Netlist of the final layout
+   * - ``windhoek_pcd_slow.lib``, ``windhoek_pcd_typ.lib``,
+       ``windhoek_pcd_fast.lib``
+     - Timing model at each corner, functional mode
+   * - ``windhoek_pcd_slow.spef``, ``windhoek_pcd_typ.spef``,
+       ``windhoek_pcd_fast.spef``
+     - Extracted parasitics at each corner
+   * - ``windhoek_pcd_func.sdc``, ``windhoek_pcd_shift.sdc``
+     - Constraints of the functional and the scan shift mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Parasitics
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - Platform rules, capacitance x 1.12
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - Platform rules, capacitance x 1.00
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - Platform rules, capacitance x 0.88
+
+The timing models leave out the driving cell of the ports, so that your own
+drivers are not counted twice. Inside the block, the SDC's budgets are taken
+against a register clock pin whose arrival equals the mean of the tree, which
+is why the written SDC names that pin. To time the block flat in your
+session, read ``windhoek_pcd.v``, link your top, and read each corner's SPEF
+with ``read_spef -path`` and the block's instance name.
+
+Revisions
+---------
+
+Revision A truncates the recohered I and Q of the notch path to 16 bits in
+the notch output word register. Revision B adds ``CTRL.round``. While it is
+set, that register rounds half to even and saturates to 16 bits instead.
+The bit resets to 0, which keeps truncation, so revision B behaves as
+revision A until software sets it. Pins, SRAMs, the clock tree and the
+outline are the same in both revisions, and the views of each come from its
+own final database.
+
+``CTRL.round`` is bit 1 of ``CTRL`` (address 0x000). In revision A that bit
+reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Access
+     - Reset
+     - Function
+   * - ``CTRL.enable`` (bit 0)
+     - RW
+     - 0
+     - Accept input beats
+   * - ``CTRL.round`` (bit 1, revision B)
+     - RW
+     - 0
+     - 1: round half to even with saturation in the notch output word
+       register; 0: truncate
+
+A ``CTRL`` write that would change ``CTRL.round`` while ``CTRL.enable`` is 1
+or ``STATUS.busy`` is 1 is refused with ``apb_slverr`` and has no effect at
+all, on ``CTRL.enable`` too. To change the mode, write ``CTRL`` with
+``enable`` cleared and ``round`` unchanged, let the source finish the segment
+it has begun, wait until ``STATUS.busy`` reads 0, write ``CTRL`` with the new
+``round`` and ``enable`` still 0, and then set ``enable`` with ``round``
+unchanged. Because every ``CTRL`` write carries ``round``, software must
+always write back its current value when it sets or clears ``enable``.
