@@ -74,6 +74,11 @@ set_input_delay {*}$core_clock -min 0.0 $core_scan_in
 # scan_en settles well before a capture edge, so its budget is its own tree alone
 set_input_delay {*}$core_clock -max 0.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+# In the layout flow alone scan_en is free, so that its tree gets buffered. It changes only between shift
+# and capture, which the tester spaces by shift cycles of 40 ns, so the flow bounds its tree to half of that.
+if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+    set_max_delay 20.0 -from [get_ports scan_en]
+}
 set_output_delay {*}$core_clock -max 3.0 $core_scan_out
 set_output_delay {*}$core_clock -min 0.0 $core_scan_out
 
@@ -101,6 +106,12 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # The same bound holds from the APB side into the core.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to [get_clocks clk]
+# The held request fields are launched with the request, which passes two synchronizer flops before the core
+# takes the fields in the cycle after, so they have two core periods. The bound keeps half a period of that
+# for the difference of the two trees' latencies.
+set held_bound [expr {1.5 * 7.692}]
+set held_fields [get_cells {u_apb.addr* u_apb.wdata* u_apb.write*}]
+set_max_delay -ignore_clock_latency $held_bound -from $held_fields -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Resets
