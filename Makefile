@@ -3,6 +3,8 @@
 TOP ?= windhoek_pcd
 LANES ?= 1
 THREADS ?= 8
+# Empty for the flow's own placement; a number draws another placement of the same floorplan
+PLACE_SEED ?=
 BUILD ?= build/$(TOP)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
@@ -14,7 +16,7 @@ include flow/views.mk
 include eco/revb.mk
 .DEFAULT_GOAL := all
 
-FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD) FLOW_TOOL_STEPS=$(PNR_HOOKS)
+FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD) FLOW_TOOL_STEPS=$(PNR_HOOKS) FLOW_PLACE_SEED=$(PLACE_SEED)
 RTL_FILES = $(if $(wildcard rtl/files.f),$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' rtl/files.f | grep -v -e '^[+-]' -e '^[[:space:]]*$$'))
 BLOCK_SETUP = flow/$(TOP)/setup.tcl flow/$(TOP)/wire_rc.tcl flow/lib/common.tcl flow/lib/tool_step.tcl \
 	constraints/$(TOP)_func.sdc
@@ -62,7 +64,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/sums/pdn.sum
 place: $(BUILD)/4_place.odb
 $(BUILD)/sums/place.sum: $(BUILD)/3_pdn.odb $(BLOCK_SETUP) flow/lib/place.tcl flow/$(TOP)/place.tcl flow/$(TOP)/sram.tcl \
 		flow/$(TOP)/scan.tcl FORCE
-	$(call content_sum,)
+	$(call content_sum,PLACE_SEED=$(PLACE_SEED))
 $(BUILD)/4_place.odb: $(BUILD)/sums/place.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/4_place.log flow/lib/place.tcl > /dev/null
 

@@ -152,7 +152,13 @@ proc keep_eco_room {pattern area} {
 }
 
 # First placement, only to give the scan flops their places
-global_placement -density $place_density
+# FLOW_PLACE_SEED draws another placement of the same floorplan, to show that a result is not one draw.
+set place_seed_args {}
+if {[info exists ::env(FLOW_PLACE_SEED)] && $::env(FLOW_PLACE_SEED) ne ""} {
+    set place_seed_args [list -random_seed $::env(FLOW_PLACE_SEED)]
+    flow_note "place: seed $::env(FLOW_PLACE_SEED)"
+}
+global_placement -density $place_density {*}$place_seed_args
 scan_stitch
 scan_enable_tree
 lappend pin_registers {*}[buffer_port_pins]
