@@ -352,7 +352,13 @@ matrices) take effect in the cycle after the write. The core reads ``LEAK``,
 the codes, the matrices and ``CTRL.round`` while it works, so they can be
 changed only while ``CTRL.enable`` is 0 and ``STATUS.busy`` is 0. A write to
 ``LEAK``, ``SCODE``, ``WCODE``, ``SWHITE`` or ``WWHITE`` at any other time
-ends with ``apb_slverr`` and has no effect. Reads of them are always allowed.
+ends with ``apb_slverr`` and has no effect. The core decides this once for
+each access, from ``CTRL.enable`` and ``STATUS.busy`` as they stand in one
+``clk`` cycle within three ``clk`` cycles after the first rising ``pclk`` edge
+at which ``apb_sel`` and ``apb_enable`` are both high. The write then ends
+with ``apb_slverr`` and no effect, or without it and with its full effect,
+whatever either bit does later in the access. Reads of them are always
+allowed.
 ``CTRL``, ``SATCNT`` and ``FRAMEERR`` can be written at any time, except that
 a write to ``CTRL`` that would change ``round`` follows the rule of the
 tables (see Revision B). To change the configuration, clear ``CTRL.enable``,

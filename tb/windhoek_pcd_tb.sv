@@ -556,6 +556,8 @@ module windhoek_pcd_tb;
         ready_left--;
         rec_ready = ready_state && record_random(100) >= ready_drop_percent;
       end
+      // Take every record of the stream but its last
+      3: rec_ready = (strong_got + weak_got) < 2 * expect_count - 1;
       default: rec_ready = 1'b0;
     endcase
   endtask
@@ -1543,6 +1545,96 @@ module windhoek_pcd_tb;
     $display("[%0t] table writes %0s: apb_slverr, values unchanged", $realtime, why);
   endtask
 
+  // LEAK write while STATUS.busy falls
+  // The last record of a segment is held and released a given number of clk
+  // cycles after the write's setup phase begins. The write must take effect
+  // exactly when it ends without apb_slverr. The lock is taken to be judged
+  // once, within three clk cycles of the pclk edge that starts the access
+  // phase, so a record taken by that edge lets the write through and one
+  // taken four or more clk cycles after it refuses the write.
+  task automatic busy_falls_in_write(input int segment, input int delay, inout int refused_inside,
+                                     inout int accepted);
+    bit busy;
+    int entries;
+    int outcome;
+    int length;
+    longint request_cycle;
+    longint end_cycle;
+    longint taken_cycle;
+    longint limit;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    logic [31:0] value;
+
+    // Hold the last record of one segment, with CTRL.enable cleared
+    start_stream(segment, 1, CHECK_EXACT);
+    ready_mode = 3;
+    write_register(CTRL, 32'h1);
+    while (stream_next == stream_base) @(negedge clk);
+    write_register(CTRL, 32'h0);
+    closing = 1;
+    limit = cycle + 20000;
+    while (strong_got + weak_got < 2 * GATES - 1 || rec_valid !== 1'b1) begin
+      @(negedge clk);
+      if (cycle > limit) fail($sformatf("segment %0d: the last record never became valid", segment));
+    end
+    repeat (20) @(negedge clk);
+    read_status(busy, entries);
+    if (!busy || entries != 1)
+      fail($sformatf("STATUS busy %0d entries %0d with one record held, expected 1 and 1", busy, entries));
+
+    // Write LEAK and release the record while the write is under way
+    old_value = shadow[LEAK[11:2]];
+    new_value = ~old_value;
+    request_cycle = 0;
+    end_cycle = 0;
+    @(negedge pclk);
+    fork
+      apb_transfer(1'b1, LEAK, new_value, rdata, outcome, length);
+      begin
+        repeat (delay) @(negedge clk);
+        ready_mode = 0;
+      end
+      begin
+        wait (apb_enable === 1'b1);
+        @(posedge pclk);
+        request_cycle = cycle;
+        wait (apb_ready === 1'b1);
+        end_cycle = cycle;
+      end
+    join
+    if (outcome != DONE && outcome != SLVERR) fail("LEAK write while STATUS.busy falls ended with no response");
+    wait_stream(2000);
+    taken_cycle = last_record_cycle;
+    read_register(LEAK, value);
+
+    // The answer must agree with the effect
+    $display("[%0t] LEAK write, rec_ready after %0d cycles: last record taken %0d clk cycles after the request, answer %0d after it, %0s, LEAK %0s",
+             $realtime, delay, taken_cycle - request_cycle, end_cycle - request_cycle,
+             outcome == SLVERR ? "apb_slverr" : "no error", value === old_value ? "unchanged" : "written");
+    if (outcome == SLVERR && value !== old_value)
+      fail($sformatf("LEAK write while STATUS.busy fell ended with apb_slverr but LEAK reads %08h, was %08h",
+                     value, old_value));
+    if (outcome == DONE && value !== new_value)
+      fail($sformatf("LEAK write while STATUS.busy fell ended without apb_slverr but LEAK reads %08h, expected %08h",
+                     value, new_value));
+
+    // The lock is judged when the request reaches the core
+    if (taken_cycle <= request_cycle && outcome != DONE)
+      fail($sformatf("LEAK write refused although the last record was taken %0d clk cycles before the request",
+                     request_cycle - taken_cycle));
+    if (taken_cycle >= request_cycle + 4 && outcome != SLVERR)
+      fail($sformatf("LEAK write accepted although STATUS.busy fell %0d clk cycles after the request",
+                     taken_cycle - request_cycle));
+    if (outcome == SLVERR && taken_cycle >= request_cycle + 4 && taken_cycle + 3 <= end_cycle) refused_inside++;
+    if (outcome == DONE) accepted++;
+
+    // Put LEAK back while idle and disabled
+    wait_idle("after a LEAK write while STATUS.busy fell");
+    if (outcome == DONE) write_register(LEAK, old_value);
+  endtask
+
   // Configuration writes refused while enabled or busy, and a drain by CTRL.enable
   task automatic run_config();
     bit busy;
@@ -1550,7 +1642,9 @@ module windhoek_pcd_tb;
     int segments = 0;
     int frameerr = 0;
     int into;
-    watchdog_cycles = 120000;
+    int refused_inside = 0;
+    int accepted = 0;
+    watchdog_cycles = 240000;
     load_case("weather");
     if (!case_clean || tag_count < 4) fail("case weather: needs four whole segments");
     power_up();
@@ -1617,6 +1711,20 @@ module windhoek_pcd_tb;
     segments += case_segments;
     wait_idle("after config2");
     check_counters(segments, case_satcnt, frameerr + case_frameerr, "after config2");
+
+    // LEAK writes while STATUS.busy falls, at every clk cycle of the access
+    ready_mode = 0;
+    for (int delay = 0; delay < 18; delay++) begin
+      busy_falls_in_write(delay % tag_count, delay, refused_inside, accepted);
+      segments++;
+    end
+    if (refused_inside == 0 || accepted == 0)
+      fail($sformatf("LEAK writes while STATUS.busy fell: %0d refused with busy falling inside the access, %0d accepted; both must occur",
+                     refused_inside, accepted));
+    check_all_registers("after LEAK writes while STATUS.busy fell");
+    expect_register(SEGCNT, 32'(segments % 65536), "after LEAK writes while STATUS.busy fell");
+    $display("[%0t] LEAK writes while STATUS.busy fell: %0d refused with busy falling inside the access, %0d accepted",
+             $realtime, refused_inside, accepted);
   endtask
 
   // rst_n alone in the middle of a segment, with the source holding its place
