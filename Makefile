@@ -216,15 +216,26 @@ clean:
 FORCE:
 
 # Continuous integration: model, bench, coverage, mutants, and the flow through detailed routing
-.PHONY: ci ci-model ci-bench ci-flow check-slack-test check-route-test check-routed check-eco-site check-eco-site-test
-ci: ci-model ci-bench ci-flow
+.PHONY: ci ci-model ci-bench ci-revb ci-flow-serial ci-flow check-slack-test check-route-test check-routed check-eco-site check-eco-site-test
+# The benches of both revisions run beside the flow, on four threads each
+ci:
+	$(MAKE) --no-print-directory -j 4 ci-model ci-bench ci-revb ci-flow-serial
 	@echo "ci: all steps passed"
+
+# The flow's steps run one after another
+ci-flow-serial:
+	$(MAKE) --no-print-directory -j 1 ci-flow
 
 ci-model:
 	python3 model/test_model.py
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_front
+
+# Revision B: the word register's unit bench and its faults, then sign-off's front on the patched RTL
+ci-revb:
+	$(MAKE) --no-print-directory revb-unit revb-unit-test revb-rtl BENCH_THREADS=4
+	signoff run signoff/$(TOP)_revb.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)_revb/signoff_front
 
 ci-flow: final gds check-test check check-routed check-eco-site check-eco-site-test early equiv check-slack-test \
 		check-route-test scan scan-test xreset xreset-test

@@ -9,7 +9,7 @@ VIEWS_MODES = func shift
 VIEWS_CHECK_CORNERS = slow fast
 VIEWS_RUN = $(FLOW_ENV) VIEW_STAGE=$(VIEWS_STAGE) $(PNR_RUN)
 VIEWS_CHECK_RUN = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD) sta -exit -no_init -no_splash -threads $(THREADS)
-REVB_BUILD ?= build/$(TOP)_revb
+REVB_BUILD ?= $(BUILD)_revb
 
 .PHONY: views views-revb views-check
 views: $(BUILD)/$(VIEWS_STAGE).odb $(BUILD)/$(VIEWS_STAGE).gds
