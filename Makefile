@@ -14,6 +14,7 @@ include tb/scan.mk
 include scripts/clock_report.mk
 include flow/views.mk
 include eco/revb.mk
+include flow/eco.mk
 .DEFAULT_GOAL := all
 
 FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(BUILD) FLOW_TOOL_STEPS=$(PNR_HOOKS) FLOW_PLACE_SEED=$(PLACE_SEED)
@@ -78,7 +79,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/sums/cts.sum
 # Routing
 route: $(BUILD)/6_route.odb
 $(BUILD)/sums/route.sum: $(BUILD)/5_cts.odb $(BLOCK_SETUP) flow/lib/route.tcl flow/$(TOP)/route.tcl flow/$(TOP)/sram.tcl \
-		$(PNR_HOOKS)/route_mend.tcl FORCE
+		$(PNR_HOOKS)/route_mend.tcl $(PNR_HOOKS)/route_limited.tcl FORCE
 	$(call content_sum,)
 $(BUILD)/6_route.odb: $(BUILD)/sums/route.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/6_route.log flow/lib/route.tcl > /dev/null
@@ -92,7 +93,7 @@ $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 # Repair on the routed database
 final: $(BUILD)/6_final.odb
 $(BUILD)/sums/final.sum: $(BUILD)/6_route.odb $(BLOCK_SETUP) flow/lib/final.tcl flow/$(TOP)/final.tcl flow/$(TOP)/sram.tcl \
-		flow/lib/parasitics.tcl $(PNR_HOOKS)/final_repair.tcl $(PNR_HOOKS)/extract_wires.tcl FORCE
+		flow/lib/parasitics.tcl $(PNR_HOOKS)/final_repair.tcl $(PNR_HOOKS)/extract_wires.tcl $(PNR_HOOKS)/route_limited.tcl FORCE
 	$(call content_sum,)
 $(BUILD)/6_final.odb: $(BUILD)/sums/final.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/6_final.log flow/lib/final.tcl > /dev/null

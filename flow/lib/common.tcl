@@ -23,8 +23,11 @@ proc repair_routed_antennas {time_limit} {
         detailed_placement
         filler_placement $::fill_cells
         global_connect
-        detailed_route -output_drc $::report_dir/6_route_drc.rpt -droute_end_iter 64 -droute_time_limit $time_limit \
-            -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer
+        set ::route_drc_report $::report_dir/6_route_drc.rpt
+        set ::route_args [list -droute_end_iter 64 -bottom_routing_layer $::route_bottom_layer \
+            -top_routing_layer $::route_top_layer]
+        set ::route_time_limit $time_limit
+        tool_step route_limited
         return 1
     }
     filler_placement $::fill_cells

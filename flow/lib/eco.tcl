@@ -1,0 +1,557 @@
+# Functional ECO stage on the routed database
+
+source [file join [file dirname [info script]] common.tcl]
+
+set eco_start $::env(ECO_START)
+set eco_patch $::env(ECO_PATCH)
+set eco_stage 6_eco
+set eco_time_start [clock seconds]
+
+proc eco_microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc eco_is_fill {inst} {
+    expr {[[$inst getMaster] getName] in $::eco_fill_cells}
+}
+
+proc eco_is_antenna {inst} {
+    expr {[[$inst getMaster] getName] eq $::eco_antenna_cell}
+}
+
+# Signal loads of a net, antenna diodes aside
+proc eco_loads {net} {
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && ![eco_is_antenna [$term getInst]]} {
+            incr loads
+        }
+    }
+    expr {$loads + [llength [$net getBTerms]]}
+}
+
+proc eco_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+
+proc eco_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Place of a net's driver, or of its first port
+proc eco_net_place {net} {
+    set driver [eco_driver $net]
+    if {$driver ne ""} {
+        return [eco_center [$driver getInst]]
+    }
+    foreach port [$net getBTerms] {
+        set box [$port getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return ""
+}
+
+proc eco_in_box {point box} {
+    lassign $point x y
+    lassign $box x0 y0 x1 y1
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+
+proc eco_distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Net of the layout that carries a function, out of the nets that hold it: the nearest one with a free load
+proc eco_pick_net {names anchor} {
+    set block [ord::get_db_block]
+    set best ""
+    set best_key ""
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength $names] == 1} {
+            return $net
+        }
+        set place [eco_net_place $net]
+        set distance [expr {$place eq "" ? 0 : [eco_distance $place $anchor]}]
+        set full [expr {[eco_loads $net] >= $::eco_max_fanout}]
+        set key [list $full $distance]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+                ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $net
+            set best_key $key
+        }
+    }
+    if {$best eq ""} {
+        error "eco: none of the nets [lrange $names 0 4] is in the layout"
+    }
+    return $best
+}
+
+# Nets the patch names: new ones are made on first use
+proc eco_net {source anchor} {
+    lassign $source kind names
+    if {$kind eq "new"} {
+        set block [ord::get_db_block]
+        set net [$block findNet $names]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $names]
+            lappend ::eco_new_nets $names
+        }
+        return $net
+    }
+    eco_pick_net $names $anchor
+}
+
+# Connect a pin to a net, and mark both its old and its new net for routing
+proc eco_connect {inst pin net} {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL" || $term eq ""} {
+        error "eco: [$inst getName] has no pin $pin"
+    }
+    set old [$term getNet]
+    if {$old ne "NULL"} {
+        dict set ::eco_touched [$old getName] 1
+        $term disconnect
+        lappend ::eco_orphans $old
+    }
+    $term connect $net
+    dict set ::eco_touched [$net getName] 1
+}
+
+# Remove gates that drive nothing, back from the given nets
+proc eco_sweep {nets} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {[llength $nets]} {
+        set name [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [eco_loads $net] > 0 || [$net isSpecial]} {
+            continue
+        }
+        set driver [eco_driver $net]
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential]} {
+                continue
+            }
+            foreach term [$inst getITerms] {
+                set input [$term getNet]
+                if {[$term isInputSignal] && $input ne "NULL"} {
+                    lappend nets [$input getName]
+                    dict set ::eco_touched [$input getName] 1
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        foreach term [$net getITerms] {
+            if {[eco_is_antenna [$term getInst]]} {
+                odb::dbInst_destroy [$term getInst]
+            }
+        }
+        dict unset ::eco_touched $name
+        odb::dbNet_destroy $net
+    }
+    return $removed
+}
+
+# Every cell but fill, with its cell, place and orientation
+proc eco_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[eco_is_fill $inst]} {
+            continue
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+# Cells added, removed, resized and moved since a snapshot
+proc eco_changes {before} {
+    set after [eco_snapshot]
+    set changes [dict create added {} removed {} resized {} moved {}]
+    dict for {name figures} $after {
+        if {![dict exists $before $name]} {
+            dict lappend changes added $name
+            continue
+        }
+        set old [dict get $before $name]
+        if {[lindex $old 0] ne [lindex $figures 0]} {
+            dict lappend changes resized $name
+        }
+        if {[lrange $old 1 end] ne [lrange $figures 1 end]} {
+            dict lappend changes moved $name
+        }
+    }
+    dict for {name figures} $before {
+        if {![dict exists $after $name]} {
+            dict lappend changes removed $name
+        }
+    }
+    return $changes
+}
+# Hold every cell that the ECO did not make, so that only new cells move
+proc eco_lock {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::eco_new_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc eco_unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Open the routed database of the frozen design
+flow_note "opening $eco_start"
+set ::clock_tree_built 1
+read_timing_libraries
+read_db $eco_start
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $block_dir/eco.tcl
+source $eco_patch
+set block [ord::get_db_block]
+set db [ord::get_db]
+set before [eco_snapshot]
+flow_note "eco: [llength $eco_registers] registers, [llength $eco_cells] cells and [llength $eco_rewires] gate inputs\
+    in the patch $eco_patch"
+
+# Find the site: the register that the ECO changes, and the room beside it
+set site_x0 1e12
+set site_y0 1e12
+set site_x1 -1e12
+set site_y1 -1e12
+set site_flops {}
+foreach inst [$block getInsts] {
+    if {[string match $eco_site_pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        set site_x0 [expr {min($site_x0, [$box xMin])}]
+        set site_y0 [expr {min($site_y0, [$box yMin])}]
+        set site_x1 [expr {max($site_x1, [$box xMax])}]
+        set site_y1 [expr {max($site_y1, [$box yMax])}]
+        lappend site_flops $inst
+    }
+}
+if {[llength $site_flops] == 0} {
+    error "eco: no cell matches the site $eco_site_pattern"
+}
+set site_center [list [expr {($site_x0 + $site_x1) / 2}] [expr {($site_y0 + $site_y1) / 2}]]
+set margin [expr {round($eco_site_margin * [$block getDbUnitsPerMicron])}]
+set room [list [expr {$site_x0 - $margin}] [expr {$site_y0 - $margin}] [expr {$site_x1 + $margin}] [expr {$site_y1 + $margin}]]
+flow_note [format "eco: site of %d flops at (%.1f %.1f) - (%.1f %.1f) um" [llength $site_flops] \
+    [eco_microns $site_x0] [eco_microns $site_y0] [eco_microns $site_x1] [eco_microns $site_y1]]
+
+# Free the room: the placement blockages that the floorplan kept there
+set freed 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] < [lindex $room 2] && [$box xMax] > [lindex $room 0] &&
+            [$box yMin] < [lindex $room 3] && [$box yMax] > [lindex $room 1]} {
+        odb::dbBlockage_destroy $blockage
+        incr freed
+    }
+}
+flow_note "eco: $freed placement blockages removed from the room"
+
+# Take out fill and start incremental global routing before the netlist changes
+remove_fillers
+foreach {layer adjustment} $eco_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+
+# Anchor of each register: its own place, or the site for a new one
+set eco_touched {}
+set eco_orphans {}
+set eco_new_nets {}
+set eco_new_cells {}
+set anchors {}
+foreach entry $eco_registers {
+    lassign $entry name master layout_name inputs outputs
+    if {$layout_name eq ""} {
+        dict set anchors $name $site_center
+    } else {
+        set inst [$block findInst $layout_name]
+        if {$inst eq "NULL"} {
+            error "eco: register $layout_name is not in the layout"
+        }
+        dict set anchors $name [eco_center $inst]
+    }
+}
+
+# Build the new cone cells, then connect their inputs
+foreach entry $eco_cells {
+    lassign $entry name master pin output inputs original register
+    set cell [$db findMaster $master]
+    if {$cell eq "NULL"} {
+        error "eco: no cell $master"
+    }
+    set inst [odb::dbInst_create $block $cell $name]
+    dict set eco_new_cells $name $inst
+    eco_connect $inst $pin [eco_net [list new $output] $site_center]
+}
+foreach entry $eco_cells {
+    lassign $entry name master pin output inputs original register
+    set inst [dict get $eco_new_cells $name]
+    set anchor [dict get $anchors $register]
+    foreach input $inputs {
+        lassign $input input_pin source
+        eco_connect $inst $input_pin [eco_net $source $anchor]
+    }
+}
+
+# Make each new register as a scan flop on the site's clock leaf and scan chain
+# Each leaf of the site keeps its sink count and its flop nearest the site's middle
+set leaves {}
+foreach flop $site_flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    set distance [eco_distance [eco_center $flop] $site_center]
+    if {![dict exists $leaves [$leaf getName]] || $distance < [lindex [dict get $leaves [$leaf getName]] 1]} {
+        dict set leaves [$leaf getName] [list [eco_loads $leaf] $distance $flop]
+    }
+}
+foreach entry $eco_registers {
+    lassign $entry name master layout_name inputs outputs
+    if {$layout_name ne ""} {
+        continue
+    }
+    if {![dict exists $scan_twins $master]} {
+        error "eco: new register $name is a $master, which has no scan twin"
+    }
+    set leaf_name ""
+    dict for {candidate figures} $leaves {
+        lassign $figures sinks distance
+        if {$sinks < $eco_max_fanout &&
+                ($leaf_name eq "" || $distance < [lindex [dict get $leaves $leaf_name] 1])} {
+            set leaf_name $candidate
+        }
+    }
+    if {$leaf_name eq ""} {
+        error "eco: every clock leaf of the site has $eco_max_fanout sinks"
+    }
+    set neighbour [lindex [dict get $leaves $leaf_name] 2]
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
+    dict set eco_new_cells $name $inst
+    foreach input $inputs {
+        lassign $input input_pin source
+        if {$input_pin ne "CLK"} {
+            eco_connect $inst $input_pin [eco_net $source $site_center]
+        }
+    }
+    set leaf [$block findNet $leaf_name]
+    eco_connect $inst CLK $leaf
+    set q_name "${name}_Q"
+    foreach output $outputs {
+        if {[lindex $output 0] eq "Q"} {
+            set q_name [lindex $output 1]
+        }
+    }
+    set q_net [eco_net [list new $q_name] $site_center]
+    eco_connect $inst Q $q_net
+
+    # Splice it into the chain just ahead of its neighbour on the leaf
+    # The scan enable comes from the nearest branch of the site that has a free load
+    set chain_in [[$neighbour findITerm SCD] getNet]
+    set enables {}
+    foreach flop $site_flops {
+        lappend enables [[[$flop findITerm SCE] getNet] getName]
+    }
+    set enable [eco_pick_net [lsort -unique $enables] $site_center]
+    eco_connect $inst SCD $chain_in
+    eco_connect $inst SCE $enable
+    eco_connect $neighbour SCD $q_net
+    flow_note "eco: new register $name ([dict get $scan_twins $master]) on clock leaf $leaf_name,\
+        ahead of [$neighbour getName] on its scan chain"
+}
+
+# Move gate inputs in front of the changed registers to the new cones
+foreach entry $eco_rewires {
+    lassign $entry gate_name pin source register
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        error "eco: gate $gate_name is not in the layout"
+    }
+    eco_connect $gate $pin [eco_net $source [dict get $anchors $register]]
+}
+flow_note "eco: [llength $eco_rewires] gate inputs moved to the new cones"
+
+# Move the changed registers' inputs to the new cones
+set rewired 0
+foreach entry $eco_registers {
+    lassign $entry name master layout_name inputs outputs
+    if {$layout_name eq ""} {
+        continue
+    }
+    set inst [$block findInst $layout_name]
+    foreach input $inputs {
+        lassign $input input_pin source
+        eco_connect $inst $input_pin [eco_net $source [dict get $anchors $name]]
+        incr rewired
+    }
+}
+flow_note "eco: $rewired register inputs moved to the new cones"
+
+# Sweep the gates of the old cones that nothing reads any more
+set orphans {}
+foreach net $eco_orphans {
+    lappend orphans [$net getName]
+}
+set swept [eco_sweep [lsort -unique $orphans]]
+flow_note "eco: $swept gates of the old cones removed"
+
+# Put each new cell at the middle of the cells it connects to, then legalize only the new cells
+# Cells of the site's registers are held inside the room, so that legalization fills the room first.
+set owners {}
+foreach entry $eco_cells {
+    dict set owners [lindex $entry 0] [lindex $entry 6]
+}
+set pending [dict keys $eco_new_cells]
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach name $pending {
+        set inst [dict get $eco_new_cells $name]
+        set xs {}
+        set ys {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE" && ![eco_is_antenna $neighbour]} {
+                    lassign [eco_center $neighbour] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {[llength $xs] == 0} {
+            lassign $site_center x y
+        } else {
+            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        }
+        set anchor [expr {[dict exists $owners $name] ? [dict get $anchors [dict get $owners $name]] : $site_center}]
+        if {[eco_in_box $anchor $room]} {
+            lassign $room x0 y0 x1 y1
+            set x [expr {min(max($x, $x0), $x1)}]
+            set y [expr {min(max($y, $y0), $y1)}]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+set locked [eco_lock]
+detailed_placement
+eco_unlock $locked
+global_connect
+
+# Count what changed against the start
+set changes [eco_changes $before]
+flow_note "eco: after placement [llength [dict get $changes added]] cells added, [llength [dict get $changes removed]] removed,\
+    [llength [dict get $changes resized]] resized, [llength [dict get $changes moved]] moved"
+
+# Route the changed nets again: their old wires go, and the global routes follow the new pins
+foreach name [dict keys $eco_touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -allow_congestion
+set route_drc_report $report_dir/${eco_stage}_drc.rpt
+set route_args $eco_route_args
+set route_time_limit $eco_route_time_limit
+set route_start [clock seconds]
+tool_step route_limited
+flow_note "eco: detailed routing took [expr {[clock seconds] - $route_start}] s"
+
+# Repair antennas on the rerouted wires, and route again where diodes went in
+for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
+    if {![repair_antennas $eco_antenna_cell -ratio_margin $eco_antenna_margin]} {
+        break
+    }
+    set locked [eco_lock]
+    detailed_placement
+    eco_unlock $locked
+    global_connect
+    tool_step route_limited
+}
+
+# Fill and connect supplies
+filler_placement $eco_fill_cells
+global_connect
+check_antennas
+
+# Save the database, its DEF and its netlist
+save_stage $eco_stage
+write_verilog $build_dir/$eco_stage.v
+
+# Record the changes for the run record
+set after [eco_snapshot]
+set changes [eco_changes $before]
+set rerouted {}
+foreach name [lsort [dict keys $eco_touched]] {
+    if {[$block findNet $name] ne "NULL"} {
+        lappend rerouted $name
+    }
+}
+set markers 0
+if {[file exists $report_dir/${eco_stage}_drc.rpt]} {
+    set report [open $report_dir/${eco_stage}_drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
+set total [expr {[llength [dict get $changes added]] + [llength [dict get $changes moved]]}]
+set out [open $report_dir/${eco_stage}_changes.txt w]
+puts $out "# Generated by flow/lib/eco.tcl: changes of the ECO stage against $eco_start"
+puts $out "patch $eco_patch"
+puts $out "registers changed [llength $eco_registers]"
+puts $out "gate inputs moved [llength $eco_rewires]"
+foreach kind {added removed resized moved} {
+    puts $out "cells $kind [llength [dict get $changes $kind]]"
+}
+puts $out "cells added or moved $total (at most $eco_cell_limit)"
+puts $out "nets rerouted [llength $rerouted]"
+puts $out "router markers $markers"
+puts $out "run time [expr {[clock seconds] - $eco_time_start}] s"
+foreach entry $eco_registers {
+    puts $out "register [lindex $entry 0]"
+}
+foreach kind {added removed resized moved} {
+    foreach name [lsort [dict get $changes $kind]] {
+        set cells [expr {$kind eq "removed" ? $before : $after}]
+        puts $out "cell $kind $name [lindex [dict get $cells $name] 0]"
+    }
+}
+foreach name $rerouted {
+    puts $out "net rerouted $name"
+}
+close $out
+flow_note "eco: $total cells added or moved (at most $eco_cell_limit), [llength $rerouted] nets rerouted, $markers router markers"
+
+# Time the saved layout on one extraction, its capacitance scaled to each corner as sign-off does
+source [file join [file dirname [info script]] parasitics.tcl]
+dict for {corner spef} [extract_corner_spefs $build_dir/$eco_stage {slow fast}] {
+    read_spef -corner $corner $spef
+}
+report_timing_summary $eco_stage

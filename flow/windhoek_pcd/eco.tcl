@@ -1,0 +1,24 @@
+# Windhoek-PCD revision B ECO settings
+
+# Site: the notch output word register, and the room kept beside it
+set eco_site_pattern {u_notch.g_stream*u_word.word*}
+set eco_site_margin 20.0
+set eco_cell_limit 400
+
+# Loads per net, the Liberty's fanout limit, which binds clock leaves too
+set eco_max_fanout 8
+
+# Global routing as in the routing stage
+set eco_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Detailed routing on Metal1 to Metal5, in seconds at most
+# The start database keeps the router markers of its own routing, so the time limit keeps this run from
+# working over all of them.
+set eco_route_args {-bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 64}
+set eco_route_time_limit 900
+
+# Antennas and fill as in the routing stage
+set eco_antenna_cell sg13g2_antennanp
+set eco_antenna_margin 10
+set eco_antenna_rounds 1
+set eco_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
