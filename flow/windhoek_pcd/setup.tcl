@@ -26,12 +26,12 @@ set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
-    foreach {corner list} {slow_1p08V_125C slow_libs typ_1p20V_25C typ_libs fast_1p32V_m55C fast_libs} {
-        set view $platform_dir/lib/${master}_$corner.lib
+    foreach {lib_corner lib_list} {slow_1p08V_125C slow_libs typ_1p20V_25C typ_libs fast_1p32V_m55C fast_libs} {
+        set view $platform_dir/lib/${master}_$lib_corner.lib
         if {![file exists $view]} {
-            set view $kit/sg13g2_sram/lib/${master}_$corner.lib
+            set view $kit/sg13g2_sram/lib/${master}_$lib_corner.lib
         }
-        lappend $list $view
+        lappend $lib_list $view
     }
 }
 
