@@ -6,7 +6,10 @@ and were given only the requirements and the plan. Each finding below came
 with a failing case. The table keeps the result and names the test or run
 that covers each finding. Bench runs are the ``+test=`` runs of
 ``tb/windhoek_pcd_tb.sv``. Findings O, L and B are from that review; R1 to
-R4 are from a second review of the RTL against the plan.
+R4 are from a second review of the RTL against the plan. F1 to F8 come from a
+reading of the first routed layout (run ``route_l1_r8``) and its sign-off, and
+P1 to P5 from a review of the plan as those findings changed it, by a reviewer
+who had no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +166,116 @@ R4 are from a second review of the RTL against the plan.
        ``in_first``. An early ``in_first`` drops the partial segment.
      - Bench runs ``reset_input`` and ``framing`` (partial segments of 300,
        1 and 2,047 beats ended by an early ``in_first``)
+   * - F1
+     - The layout closed on one placement draw: every change before routing
+       (runs ``route_l1_r2`` to ``route_l1_r7``) made detailed routing two to
+       thirty times worse. The lowest weak channel (218 to 318 um) opened into
+       the 60 to 73 um corridor beside the keep-out, where the router markers
+       knotted; 128 bits left each weak channel where 64 would do; the middle
+       strip ran at 79% against the plan's 65%.
+     - serious
+     - The floorplan draws the frozen die. The weak column stacks its pairs
+       down from the top edge (95.94 um channels, backs 9 um apart), so its
+       lowest channel spans 316 to 412 um, above the keep-out, and a 110 um
+       band under it joins the middle strip with the corridor. Each cube pair
+       registers the half that was read in its channel (``g_pair[k].half_word``).
+       Metal5 over the weak SRAMs carried 27% of its tracks in
+       ``route_l1_r8`` (``scripts/layer_use.py``), so units may cross the
+       column there. The strip densities are restated in the specification.
+     - Runs ``route_l1_r10`` and ``route_l1_r11`` (``runs/routing.rst``):
+       crowded gcells after global routing, detailed routing pass by pass
+   * - F2
+     - The flow read the read-back path at +0.420 ns and sign-off at
+       -0.044 ns: the flow extracted at nominal capacitance with the
+       platform's 2 ohm cuts, estimated Metal5 at half the capacitance of the
+       other layers, and read the kit's Liberty, not the platform's copy that
+       sign-off reads.
+     - serious
+     - The flow reads the platform's Liberty, extracts with the kit's rules and
+       the LEF's cut resistances, scales the capacitance by 1.12 and 0.88 per
+       corner as sign-off does, and estimates wires with a per-layer fit to
+       sign-off's extraction. The constraints limit data transitions to 1.0 ns.
+     - ``runs/rc_calibration.rst``: the 20 worst setup and hold endpoints of
+       ``route_l1_r8`` before and after, the flow now the pessimistic one
+   * - F3
+     - Setup -0.044 ns from ``u_whiten_weak.u_coef.memory[11][10]`` to
+       ``u_regs.rdata[10]``, a combinational read-back across the weak column.
+     - serious
+     - Each table registers its read-back beside itself, and ``u_regs``
+       answers one cycle later.
+     - Unit bench ``pcd_regs_tb`` and bench run ``apb`` (every table read
+       back); sign-off slack on the closing run
+   * - F4
+     - Port skew 0.762 ns at the end of scan chain 14, a LEAK table register
+       behind its own clock gate.
+     - minor
+     - Every chain starts and ends on a flop of the ungated tree.
+     - Sign-off ``clocks`` on the closing run
+   * - F5
+     - Antennas on ``scan_in[6]`` (Metal5, ratio 444.6) and a ``scan_en``
+       tree net.
+     - minor
+     - Every port but the clocks has a buffer beside its pin, and antennas are
+       repaired after every detailed routing.
+     - Sign-off ``antenna`` on the closing run
+   * - F6
+     - The clock report read 168 ps of clock-pin slew on wires estimated from
+       placement, over its 150 ps limit, while sign-off passed.
+     - minor
+     - The report extracts the routed wires as sign-off does and gives
+       insertion delay and skew per clock from the same parasitics: 139.3 ps
+       on ``route_l1_r8`` at typical.
+     - ``make clock-report-routed`` in ``make signoff``
+   * - F7
+     - 87 um2 free within 20 um of the notch output word register against
+       the 1,500 um2 that revision B needs.
+     - serious
+     - Hard blockages beside the register (and beside ``CTRL.enable``) hold
+       room from the first placement; the ECO removes them.
+     - ``make check-eco-site`` and the revision B ECO run
+   * - F8
+     - ``make ci`` took 72 of its 180 minutes, and the flow grows.
+     - minor
+     - The whole sign-off run stays outside CI; CI's time is kept under about
+       150 minutes and given in the README.
+     - The CI run of the landing commit
+   * - P1
+     - Synthesis dropped recohere sum bits 4:0 and 23:21, since revision A
+       reads bits 20:5 only; trial patches of revision B then rebuilt both
+       adders in 375 to 438 cells, against 400, and 2.1 to 2.5 times the room.
+     - serious
+     - Keep attributes hold every sum bit in revision A (``sum_re``,
+       ``sum_im``), and revision B reads them under the same names, so the ECO
+       adds only the rounding, the clamp and the select.
+     - The revision B ECO run (cells added and moved)
+   * - P2
+     - At 88.38 um, with the read half registers added, the weak channels would
+       fill to 72 to 85%, where ``route_l1_r8``'s markers were.
+     - serious
+     - Pair origins 76 rows apart: 95.94 um channels. The lowest channel still
+       opens above the keep-out, and the band is 110.4 um.
+     - ``scripts/check_floorplan.tcl`` notes on the placed layout: weak
+       channels 58.0% in ``route_l1_r10``
+   * - P3
+     - The middle units need 2.30 mm2 at 65% and the rows open to them give
+       1.95 mm2, so the middle strip runs at about 77% (91.5% of its rows
+       after placement repair in ``route_l1_r10``), while the east strip sits
+       at 42%.
+     - serious
+     - None within the frozen die. The specification states the measured
+       densities and the routing result decides; opening the east fence to
+       middle-strip cells is the next lever.
+     - Placed densities in ``runs/routing.rst``; routing of the closing run
+   * - P4
+     - An SRAM's height is 50.62 rows, so a channel can only be
+       3.78 n - 191.34 um; the plan's 90.7 um and 7.56 um could not be built.
+     - minor
+     - The specification gives the built figures.
+     - ``scripts/check_floorplan.tcl`` (channel in front of each pin edge)
+   * - P5
+     - Chain 15's ends must be ``pclk`` flops, all in ``u_apb`` 1.5 to 2.1 mm
+       from ``scan_in[15]`` and ``scan_out[15]``.
+     - minor
+     - None: the ports' buffers drive the long wires, and the ends sit on the
+       ungated ``pclk`` tree, so only the chain's length grows.
+     - Scan shift run through all 16 chains of the routed netlist

@@ -236,7 +236,10 @@ frozen:
    * - Die at 1.4:1, core 10 um inside it
      - 2,912.16 x 2,082.78 um = 6.065 mm2
 
-The die and core are those that the floorplan stage draws from this netlist.
+The floorplan stage draws this die and core, frozen, and no longer derives
+them from the netlist. Later RTL changes move the starting utilization
+instead: 63.4% at the 100,486 cells of commit ``474aa44`` (the read half
+registers and the registered table read-back).
 
 Floorplan
 ---------
@@ -264,9 +267,52 @@ connects only at its east and west mouths.
 Each column holds four facing pairs. Pair ``k`` holds bank ``k`` of half 0
 (lower, mirrored so its pins face up) and bank ``k`` of half 1 (upper, pins
 facing down), so every channel carries one write stream and one read stream
-in every period. The channel between a pair is 80 to 110 um high, against the
-40 um required in front of each pin edge. Bank registers sit in the channel.
-Write data enters at the west mouth and read data leaves at the east mouth.
+in every period. Bank registers sit in the channel, and each pair registers
+the word of the half that was read between its two capture flops, so 64 bits
+leave a channel. Write data enters at the west mouth and read data leaves at
+the east mouth.
+
+An SRAM's origin lies on the 3.78 um rows and its height is 191.34 um, 50.62
+rows, so a channel can only be ``3.78 n - 191.34`` um high. The two columns
+are built as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Strong column
+     - Weak column
+   * - Pairs
+     - Spread over the core height, 515.03 um apart
+     - Stacked down from the core's top edge, backs 9.00 um apart
+   * - Channel
+     - 99.72 um
+     - 95.94 um (pair origins 76 rows apart)
+   * - Lowest channel
+     - 217.80 to 317.52 um
+     - 316.08 to 412.02 um
+   * - Below the lowest pair
+     - 15 um
+     - a 110.4 um band of rows
+
+Every SRAM pin edge has at least 85.3 um of channel in front of it (the
+moment banks' is the least), against the 40 um required. The weak column's lowest channel opens above the keep-out's
+top edge at 300 um, so its east mouth faces the east strip and not the 70 um
+corridor beside the keep-out, where the first routed layout (run
+``route_l1_r8``) left its knot of router markers. The band under the weak
+column and the corridor hold middle-strip cells; the east strip's fence
+starts above the keep-out.
+
+The frozen die does not leave the middle strip the 65% of the plan. Once
+placed and repaired, the regions of run ``route_l1_r12`` hold these
+densities of their rows (``scripts/check_floorplan.tcl``): west strip 61.7%,
+strong channels 55.6%, middle strip 91.4%, band under the weak column 92.0%,
+corridor 49.9%, weak channels 59.8% and east strip 42.6%. That run routes to
+no router marker, so the middle strip is taken at about 91% of its rows. An
+inclusive east fence, which lets middle cells into the east strip, moved
+less than one point (run ``route_l1_r14``). Metal5 over the weak SRAMs
+carried 27% of its tracks on run ``route_l1_r8``, so wires can still cross
+the column there.
 
 Pins stand only on edges of logic strips: ``in_``, ``clk`` and ``rst_n`` on
 the west edge, ``apb_``, ``pclk`` and ``presetn`` on the north edge of the

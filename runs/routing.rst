@@ -433,3 +433,71 @@ sign-off's RC corner (or a matching net derate) before its repairs can see
 such paths. The path needs buffers on those nets, a tighter
 transition limit for long read-back nets, or a second cycle with a proof
 that the tables are quiet when they are read; none is in the flow yet.
+
+Fourth series: the revised floorplan
+------------------------------------
+
+The fourth series takes the floorplan revision of commit ``1e88a68`` and the
+RTL of commit ``474aa44`` (each cube pair registers the half that was read,
+each table registers its read-back). The die is the frozen one. The weak
+column stacks its pairs down from the top edge with 95.94 um channels, so its
+lowest channel (316 to 412 um) opens above the keep-out, and a 110 um band
+under it joins the middle strip. Every port has a buffer beside its pin, the
+chains end on flops of the ungated tree, hard blockages hold room for
+revision B, and the flow times with the platform's Liberty and sign-off's
+extraction (``runs/rc_calibration.rst``).
+
+``route_l1_r10`` placed at +0.244 ns and built its tree at +0.151 ns, and
+global routing left 4,884 crowded gcells (``route_l1_r8``: 8,694); the
+first detailed pass left 5,144 markers against 16,800 before. After global
+routing, though, the SRAM read paths missed by 1.06 ns: placement repair had
+put buffers on the SRAM read data nets, so the tree stage found no capture
+flop behind ``A_DOUT`` and hung all 16 cube SRAM clocks on the ``clk`` port
+net (1.7 pF, 2.6 ns of slew at the root). The run was stopped. The read
+data nets are now kept from repair, and the tree stage walks the whole tree
+for a net with room and stops with an error where it finds none.
+
+``route_l1_r11`` then placed at -1.42 ns, with repair chains of ``buf_1``
+and ``inv_1`` cells on two kinds of path: from the held APB address into the
+table read-back registers beside the weak whitening unit (a crossing that the
+registered read-back made, timed at one core period), and along the
+``scan_en`` tree, which the flow times at the core period only to have it
+buffered. Global routing left 11,466 crowded gcells and setup stood at
+-2.35 ns. The held fields were bounded to 1.5 core periods (they are launched
+with the request, which passes two synchronizer flops) and the ``scan_en``
+tree to 20 ns in the flow alone (commit ``a4564b0``).
+
+``route_l1_r12`` is the layout of this series::
+
+    stage                           figure
+    4_place                         setup +0.351 ns, hold -0.299 ns before the tree
+    5_cts                           setup +0.094 ns, hold +0.100 ns
+    global routing                  11,573 crowded gcells, 1,145 gcell edges short
+    detailed routing, passes        74,097  16,300  11,569  7,058  3,925  1,409  305 ...  0
+    detailed routing                26 min on 8 threads, no time limit, 22 passes
+    antenna repair on the routes    79 nets found, 0 left
+    after the router's mending      1 router marker, 1 wiring fault
+    6_final (sign-off's extraction) setup +0.148 ns, hold +0.049 ns
+    whole make final gds            36 min on 8 threads
+
+Placed densities of its rows: west strip 61.7%, strong channels 55.6%,
+middle strip 91.4%, band under the weak column 92.0%, corridor 49.9%, weak
+channels 59.8%, east strip 42.6%. The crowded gcells lie in the channels of
+both columns and in the west strip, not in the middle strip, and the worst
+gcells sit at the weak channels' west mouths (near (1656, 1382) um), where the
+notch output word register writes all four channels.
+
+``route_l1_r14`` opened the east fence to middle-strip cells (an inclusive
+region): the middle strip then held 90.3% and the east strip 42.7% of their
+rows, so the placer kept the middle cells where they connect. The change was
+dropped.
+
+``route_l1_r13`` drew a second placement of the same floorplan
+(``PLACE_SEED=2``; at 4 and 8 threads the flow's own placement comes out byte
+for byte alike). Its tree stage ended at -1.10 ns, global routing left 1,984
+gcell edges short, and detailed routing stopped after 8 passes (46 min) at
+22,830 markers. So the clean route of ``route_l1_r12`` is still one draw, and
+the floorplan does not yet have the margin that finding F1 asks for. The
+crowded channels point at the next change: fewer wires along the channels
+(write data entering at one mouth and leaving to four) or taller channels
+in the strong column, whose pairs are 31 um apart at their backs.

@@ -50,3 +50,8 @@ route_l1_r6,1,global route,-0.051,-0.1,0.005,2747 gcell edges short,,,as route_l
 route_l1_r7,1,detailed route,0.014,0.0,0.010,1545 gcell edges short,64241 after 2 passes,,as route_l1_r6 with a setup margin of 0.1 ns before routing; -0.384 ns on the read-back path after global routing and 1006 hold cells there; stopped
 route_l1_r8,1,detailed route,0.040,0.0,0.059,1225 gcell edges short,2579 after routing; 1411 after the repair round,,clean-clone CI run of 6416e84 on 8 threads (72 min); placement tree and first detailed routing as route_l1_r1; antenna round on the routed nets (9 antenna nets against 385) and a second routing of 15 min; whole sign-off in runs/signoff_r8.rst
 route_l1_r9,1,detailed route,0.088,0.0,0.059,1225 gcell edges short,1218 after three repair rounds,,route_l1_r8 routed database with three repair rounds on extracted wires in place of one (flow setup +0.088 ns); sign-off slack -0.053 ns on the same read-back path; not taken into the flow
+route_l1_r10,1,detailed route,-1.061,,,4884 crowded gcells,5144 after the first pass,,revised floorplan (frozen die; weak column stacked from the top edge; read half registers; port buffers; ungated chain ends; revision B room; sign-off's extraction); SRAM clocks hung on the clk port net after placement repair buffered their read data; stopped
+route_l1_r11,1,detailed route,-2.347,,,11466 crowded gcells; 1595 gcell edges short,7982 after 4 passes,,as route_l1_r10 with the SRAM read data nets kept from repair; repair chains on the held APB address and the scan_en tree; stopped
+route_l1_r12,1,final,0.148,0.0,0.049,11573 crowded gcells; 1145 gcell edges short,1 router marker after mending,,as route_l1_r11 with the held APB fields bounded to 1.5 periods and the scan_en tree to 20 ns in the flow; 22 detailed passes to 0 in 26 min; whole sign-off in runs/signoff_r12.rst
+route_l1_r13,1,detailed route,-2.554,,,11153 crowded gcells; 1984 gcell edges short,22081 after 8 passes,,second placement draw of route_l1_r12's floorplan (PLACE_SEED=2); tree stage -1.098 ns; detailed routing stopped at 22830 markers
+route_l1_r14,1,placement,0.121,0.0,-0.301,,,,as route_l1_r12 with an inclusive east fence; middle strip 90.3% and east strip 42.7% of their rows; dropped
