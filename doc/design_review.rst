@@ -182,8 +182,10 @@ who had no part in it.
        Metal5 over the weak SRAMs carried 27% of its tracks in
        ``route_l1_r8`` (``scripts/layer_use.py``), so units may cross the
        column there. The strip densities are restated in the specification.
-     - Runs ``route_l1_r10`` and ``route_l1_r11`` (``runs/routing.rst``):
-       crowded gcells after global routing, detailed routing pass by pass
+     - Runs ``route_l1_r10`` to ``route_l1_r14`` (``runs/routing.rst``).
+       Open: ``route_l1_r12`` routes to one marker, but a second draw
+       (``route_l1_r13``) stops at 22,830, and global routing still leaves
+       1,145 gcell edges short in the channels
    * - F2
      - The flow read the read-back path at +0.420 ns and sign-off at
        -0.044 ns: the flow extracted at nominal capacitance with the
