@@ -235,7 +235,7 @@ ci-bench:
 
 # Revision B: the word register's unit bench and its faults, then sign-off's front on the patched RTL
 ci-revb:
-	$(MAKE) --no-print-directory revb-unit revb-unit-test revb-rtl BENCH_THREADS=4
+	$(MAKE) --no-print-directory revb-unit revb-unit-test revb-rtl $(REVB_BENCH_FILE) BENCH_THREADS=4
 	signoff run signoff/$(TOP)_revb.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)_revb/signoff_front
 
 ci-flow: final gds check-test check check-routed check-eco-site check-eco-site-test early equiv check-slack-test \
