@@ -42,7 +42,7 @@ $(REVB_BUILD)/eco_patch.tcl: $(BUILD)/1_synth.v $(REVB_BUILD)/1_synth.v $(BUILD)
 # The ECO stage: new cones, placement of the new cells alone, routing of the changed nets
 $(REVB_BUILD)/6_eco.odb: $(ECO_START) $(REVB_BUILD)/eco_patch.tcl flow/$(TOP)/setup.tcl flow/lib/common.tcl \
 		constraints/$(TOP)_func.sdc flow/lib/eco.tcl flow/$(TOP)/eco.tcl $(PNR_HOOKS)/route_limited.tcl \
-		$(PNR_HOOKS)/extract_wires.tcl flow/lib/parasitics.tcl
+		$(PNR_HOOKS)/extract_wires.tcl $(PNR_HOOKS)/eco_resize.tcl $(PNR_HOOKS)/eco_rebuffer.tcl flow/lib/parasitics.tcl
 	@mkdir -p $(REVB_BUILD)/logs
 	$(ECO_FLOW_ENV) ECO_START=$(ECO_START) ECO_PATCH=$(REVB_BUILD)/eco_patch.tcl \
 		$(PNR_RUN) -log $(REVB_BUILD)/logs/6_eco.log flow/lib/eco.tcl > /dev/null

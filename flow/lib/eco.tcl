@@ -485,6 +485,97 @@ set route_start [clock seconds]
 tool_step route_limited
 flow_note "eco: detailed routing took [expr {[clock seconds] - $route_start}] s"
 
+# Time the new cones on the flow's own extraction, as sign-off does
+source [file join [file dirname [info script]] parasitics.tcl]
+dict for {corner spef} [extract_corner_spefs $build_dir/${eco_stage}_repair {slow fast}] {
+    read_spef -corner $corner $spef
+    file delete $spef
+}
+flow_note [format "eco: before repair setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
+    [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+
+# Repair setup on the new cells alone
+# Every cell that the ECO did not make is held dont_touch and locked for the repair, since the repair's own
+# legalization otherwise moves neighbours of a resized cell. Buffers are tried only where sizing leaves the
+# paths short, and they count against the limit on cells added or moved.
+set locked [eco_lock]
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $eco_new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+set before_repair [eco_snapshot]
+global_route -start_incremental -allow_congestion
+tool_step eco_resize
+set repair_slack [worst_slack -max -scene slow]
+flow_note [format "eco: after sizing setup WNS %.3f ns (slow)" $repair_slack]
+if {$repair_slack < $eco_setup_margin} {
+    tool_step eco_rebuffer
+    flow_note [format "eco: after buffering setup WNS %.3f ns (slow)" [worst_slack -max -scene slow]]
+}
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+set repair [eco_changes $before_repair]
+foreach name [dict get $repair added] {
+    dict set eco_new_cells $name [$block findInst $name]
+}
+set budget [eco_changes $before]
+set total [expr {[llength [dict get $budget added]] + [llength [dict get $budget moved]]}]
+if {$total > $eco_cell_limit} {
+    error "eco: the repair takes the stage to $total cells added or moved, over $eco_cell_limit"
+}
+
+# Legalize the repaired cells with every unchanged cell still locked
+detailed_placement
+eco_unlock $locked
+global_connect
+set repair [eco_changes $before_repair]
+set repaired [lsort -unique [concat {*}[dict values $repair]]]
+foreach name $repaired {
+    if {![dict exists $eco_new_cells $name]} {
+        error "eco: the repair changed $name, which the ECO did not make"
+    }
+}
+flow_note "eco: repair [llength [dict get $repair added]] cells added, [llength [dict get $repair removed]] removed,\
+    [llength [dict get $repair resized]] resized, [llength [dict get $repair moved]] moved"
+
+# Route again every net whose pins changed or moved
+set repair_nets {}
+foreach name $repaired {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set repair_nets [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $repair_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set eco_touched $name 1
+}
+
+# Count the nets whose wires the repair removed itself
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set repair_nets [$net getName] 1
+        dict set eco_touched [$net getName] 1
+    }
+}
+flow_note "eco: [dict size $repair_nets] nets of the repaired cells routed again"
+global_route -end_incremental -allow_congestion
+tool_step route_limited
+
 # Repair antennas on the rerouted wires, and route again where diodes went in
 for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
     if {![repair_antennas $eco_antenna_cell -ratio_margin $eco_antenna_margin]} {
@@ -530,6 +621,9 @@ puts $out "gate inputs moved [llength $eco_rewires]"
 foreach kind {added removed resized moved} {
     puts $out "cells $kind [llength [dict get $changes $kind]]"
 }
+foreach kind {added resized moved} {
+    puts $out "cells $kind by the repair [llength [dict get $repair $kind]]"
+}
 puts $out "cells added or moved $total (at most $eco_cell_limit)"
 puts $out "nets rerouted [llength $rerouted]"
 puts $out "router markers $markers"
@@ -550,7 +644,6 @@ close $out
 flow_note "eco: $total cells added or moved (at most $eco_cell_limit), [llength $rerouted] nets rerouted, $markers router markers"
 
 # Time the saved layout on one extraction, its capacitance scaled to each corner as sign-off does
-source [file join [file dirname [info script]] parasitics.tcl]
 dict for {corner spef} [extract_corner_spefs $build_dir/$eco_stage {slow fast}] {
     read_spef -corner $corner $spef
 }

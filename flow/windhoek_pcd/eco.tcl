@@ -17,6 +17,9 @@ set eco_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set eco_route_args {-bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 64}
 set eco_route_time_limit 900
 
+# Setup repair of the new cells at the slow corner, with a little in hand for the fill that follows
+set eco_setup_margin 0.05
+
 # Antennas and fill as in the routing stage
 set eco_antenna_cell sg13g2_antennanp
 set eco_antenna_margin 10
