@@ -55,3 +55,4 @@ route_l1_r11,1,detailed route,-2.347,,,11466 crowded gcells; 1595 gcell edges sh
 route_l1_r12,1,final,0.148,0.0,0.049,11573 crowded gcells; 1145 gcell edges short,1 router marker after mending,,as route_l1_r11 with the held APB fields bounded to 1.5 periods and the scan_en tree to 20 ns in the flow; 22 detailed passes to 0 in 26 min; whole sign-off in runs/signoff_r12.rst
 route_l1_r13,1,detailed route,-2.554,,,11153 crowded gcells; 1984 gcell edges short,22081 after 8 passes,,second placement draw of route_l1_r12's floorplan (PLACE_SEED=2); tree stage -1.098 ns; detailed routing stopped at 22830 markers
 route_l1_r14,1,placement,0.121,0.0,-0.301,,,,as route_l1_r12 with an inclusive east fence; middle strip 90.3% and east strip 42.7% of their rows; dropped
+eco_revb_r12,1,eco,-1.950,-96.4,0.049,,0 router markers,,revision B ECO on route_l1_r12: 172 cells added, 17 removed, none moved, 269 nets rerouted; new cells sized; scan and reset runs pass
