@@ -9,7 +9,7 @@ TopMetal2 straps that cross it. This guide gives what
 you need to place, connect, power and time it. ``interface.rst`` gives the
 behaviour at the ports and registers, and ``spec.rst`` the design.
 
-Figures taken from a layout come from run ``route_l1_r8``. Coordinates are
+Figures taken from a layout come from run ``route_l1_r12``. Coordinates are
 in um from the die's lower-left corner.
 
 Pins
@@ -27,18 +27,18 @@ Both count from the mean clock arrival at the block's registers, with a
    * - Edge
      - Pins
      - Layer
-     - Span (run ``route_l1_r8``)
+     - Span (run ``route_l1_r12``)
      - Clock
      - Budget in / out (func)
    * - West (x = 0)
      - ``in_valid``, ``in_ready``, ``in_first``, ``in_data[31:0]``,
        ``in_tag[15:0]``
      - Metal3
-     - y = 669.90 to 1,535.94
+     - y = 421.26 to 1,581.30
      - ``clk``
      - 3.1 ns / 3.1 ns
    * - West (x = 0)
-     - ``clk`` (y = 1,110.90), ``rst_n`` (y = 1,642.62)
+     - ``clk`` (y = 1,126.86), ``rst_n`` (y = 1,081.50)
      - Metal3
      - 
      - 
@@ -48,11 +48,11 @@ Both count from the mean clock arrival at the block's registers, with a
        ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``,
        ``apb_slverr``
      - Metal2
-     - x = 880.80 to 1,399.20
+     - x = 880.80 to 1,347.36
      - ``pclk``
      - 11 ns / 11 ns
    * - North (y = 2,082.78)
-     - ``pclk`` (x = 1,356.00), ``presetn`` (x = 1,286.88)
+     - ``pclk`` (x = 1,251.36), ``presetn`` (x = 1,126.56)
      - Metal2
      - 
      - 
@@ -60,7 +60,7 @@ Both count from the mean clock arrival at the block's registers, with a
    * - East (x = 2,912.16)
      - ``rec_valid``, ``rec_ready``, ``rec_data[95:0]``
      - Metal3
-     - y = 320.46 to 532.98
+     - y = 320.46 to 401.94
      - ``clk``
      - 3.85 ns / 3.85 ns
    * - South (y = 0)
@@ -70,6 +70,9 @@ Both count from the mean clock arrival at the block's registers, with a
      - ``clk``, chain 15 on ``pclk``
      - 3.0 ns / 3.0 ns (16 ns / 16 ns in shift)
 
+Inside the block every pin but ``clk`` and ``pclk`` has a ``sg13g2_buf_4``
+beside it, so each input presents one buffer's input capacitance and each
+output is driven by one buffer, wherever the logic behind it lies.
 ``scan_en`` has a budget of 0 ns on both clocks, so it must settle well
 before a capture edge. ``test_mode`` is static in each mode. The exact
 position of every pin is in the abstract LEF (Views below).
@@ -135,15 +138,15 @@ tester controls reset during scan. In functional use both ports must be low.
 
    * - Chains
      - Clock
-     - Flops per chain (run ``route_l1_r8``)
+     - Flops per chain (run ``route_l1_r12``)
    * - 0 to 14
      - ``clk``
-     - 1,389 in chains 3, 7, 11 and 14, 1,388 in the others
+     - 1,427 in chains 0, 5 and 10, 1,428 in the others
    * - 15
      - ``pclk``
      - 84
 
-That is 20,908 flops, every register of the design.
+That is 21,501 flops, every register of the design.
 
 Power
 -----
@@ -171,11 +174,11 @@ the keep-out, so they can be fed only from the west edge. Connect your grid
 to the strap ends at both edges, or to the straps along their length from
 your own TopMetal2 or a layer above.
 
-The block's sign-off on run ``route_l1_r8`` gave a static IR drop of 1.34% on
-``VDD`` (16.1 mV) and 1.24% on ``VSS`` (14.9 mV) at the typical corner, with
+The block's sign-off on run ``route_l1_r12`` gave a static IR drop of 1.35% on
+``VDD`` (16.2 mV) and 1.31% on ``VSS`` (15.8 mV) at the typical corner, with
 the block fed only at the 50 ``VDD`` and 52 ``VSS`` strap ends at the die
 edges. The drops of the levels add, so of the 3% per rail your grid may drop
-at most 1.66% on ``VDD`` and 1.76% on ``VSS`` up to those strap ends.
+at most 1.65% on ``VDD`` and 1.69% on ``VSS`` up to those strap ends.
 
 Keep-out
 --------

@@ -342,5 +342,9 @@ The site is checked on the routed layout by ``make check-eco-site``: at least
 (``u_notch.g_stream[0].u_word.word``), since the rounding adds about 130
 gates and one flop, all 64 flops on scan chains, and at least one clock leaf
 of the register with fewer than 8 sinks, which the new flop joins. The
-current layout keeps the chains and the leaf but not the room (see
-``signoff/pending``).
+placement holds the room with two hard blockages just above and below the
+register, and two beside ``CTRL.enable``, sized for about 250 cells at 70%
+density; the ECO stage removes them. On run ``route_l1_r12`` 5,538 um2 are
+free within 20 um of the register, and the least loaded of its 13 clock
+leaves has 6 sinks. The revision B ECO there added 172 cells and moved none
+(``runs/eco_revb.rst``).
