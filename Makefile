@@ -22,7 +22,7 @@ RTL_FILES = $(if $(wildcard rtl/files.f),$(shell sed -e 's://.*$$::' -e 's:\#.*$
 BLOCK_SETUP = flow/$(TOP)/setup.tcl flow/$(TOP)/wire_rc.tcl flow/lib/common.tcl flow/lib/tool_step.tcl \
 	constraints/$(TOP)_func.sdc
 
-.PHONY: all synth units floorplan pdn place cts route final gds signoff clock-report-routed picture early check check-test equiv clean FORCE
+.PHONY: all synth units floorplan pdn place cts route final gds signoff signoff-revb clock-report-routed picture early check check-test equiv clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes: each .sum file is
@@ -119,6 +119,10 @@ signoff: final gds check-routed check-eco-site scan scan-test xreset xreset-netl
 	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt signoff/pending
 	python3 scripts/check_slack.py $(BUILD)/reports/6_final_figures.txt signoff/pending
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)
+
+# Revision B: the ECO on the routed database, its own checks and its whole sign-off
+signoff-revb: eco eco-scan eco-xreset eco-equiv
+	signoff run signoff/$(TOP)_revb.toml -j $(THREADS) --out build/signoff/$(TOP)_revb
 
 # Clock tree report of the routed layout
 # A broken limit passes only while signoff/pending lists clock_report with its figure

@@ -37,8 +37,10 @@ chain.
 Checks on the ECO netlist (before the repair round, which only resizes new
 cells): the scan shift run passes through all 16 chains (``SCAN PASS``, the
 new flop included), the reset runs pass on the revision B RTL and netlist
-(``XRESET PASS``), and the equivalence of the netlist with the revision B RTL
-is given in the README. On the earlier trial the same check gave EQUIVALENT
+(``XRESET PASS``). The equivalence check of the netlist with the revision B
+RTL ended with no proof when its one-hour wall budget ran out (exit 2), once
+with revision B's synthesis hints and once, on the sized netlist, with
+revision A's; that counts as a failure and stands in ``signoff/pending``. On the earlier trial the same check gave EQUIVALENT
 (exit 0) in 144 s, and revision A's netlist against revision B's RTL gave no
 proof (exit 2) after 2,424 s, which counts as a failure.
 
