@@ -151,6 +151,123 @@ proc keep_eco_room {pattern area} {
         [expr {$width * $height}] $flops $pattern $x0 $y0 $x1 $y1]
 }
 
+# Give each group of nearby constant inputs a tie cell of its own
+# Synthesis ties the unused reset pins of about 20,000 flops to one tie net, and buffering that net builds a
+# forest of buffers, inverters and long wires that no timing check sees, whose slew sign-off still judges.
+# Once the cells are legal, the forest is taken out and each group of up to tie_fanout inputs of one value,
+# one fence and one tie_bin square gets a tie cell at its centre. Nets that reach a port or are kept from repair
+# stay as they are.
+set tie_fanout 8
+set tie_bin 25.0
+proc spread_ties {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set masters [dict create 1 [lindex $::tie_high 0] 0 [lindex $::tie_low 0]]
+    set outputs [dict create 1 [lindex $::tie_high 1] 0 [lindex $::tie_low 1]]
+
+    # Walk from every tie cell through buffers and inverters
+    set queue {}
+    set forest {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {$name eq [dict get $masters 1] || $name eq [dict get $masters 0]} {
+            set value [expr {$name eq [dict get $masters 1]}]
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {[$term isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]] == 0 && ![$net isDoNotTouch]} {
+                    lappend queue [list [$term getNet] $value]
+                    lappend forest $inst
+                }
+            }
+        }
+    }
+    set nets {}
+    set loads {}
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net value
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            set out_net NULL
+            if {[regexp {^sg13g2_(buf|inv)_} $master] && ![$inst isDoNotTouch]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        set out_net [$out getNet]
+                    }
+                }
+            }
+            if {$out_net ne "NULL" && [llength [$out_net getBTerms]] == 0 && ![$out_net isDoNotTouch]} {
+                lappend forest $inst
+                set next [expr {[string match sg13g2_inv_* $master] ? 1 - $value : $value}]
+                lappend queue [list $out_net $next]
+            } else {
+                lappend loads [list $term $value]
+            }
+        }
+    }
+
+    # Sort the inputs into bins by value, fence and place
+    set bins [dict create]
+    foreach load $loads {
+        lassign $load term value
+        set inst [$term getInst]
+        set box [$term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set group [$inst getGroup]
+        set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
+        set key [list $value $group_name [expr {int($x / ($::tie_bin * $dbu))}] [expr {int($y / ($::tie_bin * $dbu))}]]
+        dict lappend bins $key [list $term $x $y]
+    }
+
+    # Take the forest out
+    foreach load $loads {
+        [lindex $load 0] disconnect
+    }
+    foreach inst [lsort -unique $forest] {
+        odb::dbInst_destroy $inst
+    }
+    foreach net [lsort -unique $nets] {
+        odb::dbNet_destroy $net
+    }
+
+    # Give each bin its ties
+    set count 0
+    dict for {key members} $bins {
+        lassign $key value group_name
+        set members [lsort -real -index 1 $members]
+        for {set start 0} {$start < [llength $members]} {incr start $::tie_fanout} {
+            set part [lrange $members $start [expr {$start + $::tie_fanout - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach member $part {
+                set sum_x [expr {$sum_x + [lindex $member 1]}]
+                set sum_y [expr {$sum_y + [lindex $member 2]}]
+            }
+            set master [[ord::get_db] findMaster [dict get $masters $value]]
+            set tie [odb::dbInst_create $block $master tie_spread_$count]
+            set net [odb::dbNet_create $block tie_spread_net_$count]
+            $net setSigType SIGNAL
+            [$tie findITerm [dict get $outputs $value]] connect $net
+            foreach member $part {
+                [lindex $member 0] connect $net
+            }
+            $tie setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+            $tie setPlacementStatus PLACED
+            if {$group_name ne ""} {
+                [$block findGroup $group_name] addInst $tie
+            }
+            incr count
+        }
+    }
+    flow_note "place: [llength [lsort -unique $forest]] tie, buffer and inverter cells of [llength $nets] constant nets replaced by $count ties for [llength $loads] inputs"
+}
+
 # First placement, only to give the scan flops their places
 # FLOW_PLACE_SEED draws another placement of the same floorplan, to show that a result is not one draw.
 set place_seed_args {}
@@ -179,5 +296,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# Give the constant inputs local ties, and legalize the ties beside them
+spread_ties
 detailed_placement
 check_placement -verbose

@@ -17,6 +17,10 @@ flow_note "route: $crowded crowded gcells after global routing"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair the transitions that the repairs leave, with a fifth of the limit in hand for the routed wires
+set route_slew_margin 20
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
