@@ -18,8 +18,9 @@ Files
      - Content
    * - ``revb.patch``
      - RTL change against ``rtl/``: ``CTRL.round`` (one flop in ``u_regs``,
-       bit 1 of ``CTRL``), its refusal while enabled or busy, and the rounding
-       in ``pcd_notch_word``
+       bit 1 of ``CTRL``), its refusal while enabled or busy, the rounding in
+       ``pcd_notch_word``, and the recohere adder's operands brought out of
+       ``pcd_cmul`` and ``pcd_notch_stream`` to it
    * - ``revb_bench.patch``
      - Testbench change against ``tb/windhoek_pcd_tb.sv``
    * - ``revb.mk``
@@ -32,6 +33,33 @@ Files
      - Faults that the unit testbench must catch, one ``sed`` expression a line
 
 The sign-off configuration is ``signoff/windhoek_pcd_revb.toml``.
+
+Rounding logic
+--------------
+
+The recohere's last adder (``in_re = shared - term_re + carry``, ``in_im =
+shared + term_im + carry``, with a carry of -1 to 2 from the rounded-off bits)
+is a ripple adder in revision A's layout, so its upper sum bits arrive too late
+for an increment and a clamp behind them. Revision B therefore reads only the
+sum's bits below ``SELECT`` (12), which arrive early, and adds the bits from
+``SELECT`` up again from the operand registers (``shared_3``, ``re_3`` and
+``im_3`` of ``u_recohere``), once for each carry into ``SELECT``:
+
+- The low bits 11 to 5 are rounded with their own increment, which carries
+  into bit 12 only where they are all 1.
+- The generate of bit 11 is added into the upper copies, so that the carry
+  left to select with is that of a two-operand sum, 0 or 1. That carry is the
+  kept sum bit 12 XOR the operands' bit 12 XOR that generate. It is never 1
+  together with the rounding's carry.
+- The select takes the copy with a carry of 1 where either carry is 1. The
+  clamp flags come from the two copies' bits 23 to 20, selected by the same
+  carry, so no flag waits for a sum bit above 12.
+
+``(* keep *)`` holds the select's inputs (``carry``, ``below_carry`` and the
+clamp flags). Without it, synthesis folds the selected upper bits back into the
+kept sum bits, which the ECO would then take from the layout's slow ripple.
+``SELECT`` trades cells against timing: a higher one builds fewer upper bits
+twice but waits longer for the ripple. It must lie between 7 and 19.
 
 Building and testing
 --------------------
@@ -105,12 +133,16 @@ records.
 Unit testbench
 --------------
 
-``pcd_notch_word_tb`` drives the recohere sums of I and Q and checks the
-word register after each edge against values given in the testbench: ties
-from even and odd values, just above and below a tie, each dropped bit alone,
-negative values and ties, the carry into bit 14, sums at and beyond +32,767
-and -32,768, and the largest and smallest sums, each with ``round`` clear and
-set, on I and on Q against another case, into either half of the word while
-the other half holds. Then 20,000 random pairs, half of them near a tie or
-the 16-bit limits, are checked against the rule of the interface
+``pcd_notch_word_tb`` drives the recohere sums of I and Q, with the adder's
+operands split from each sum in four ways (all in one operand; a random shared
+term and carry; the low bits of both operands set, up to bit 6 to 20, with the
+largest carry, so that the carry out of those bits is 2; the shared term all
+ones with the smallest carry), and checks the word register after each edge
+against values given in the testbench: ties from even and odd values, just
+above and below a tie, each dropped bit alone, negative values and ties, the
+carry into bit 14, sums at and beyond +32,767 and -32,768, and the largest and
+smallest sums, each with ``round`` clear and set and with each split, on I and
+on Q against another case, into either half of the word while the other half
+holds. Then 20,000 random pairs, each with a random split, half of them near a
+tie or the 16-bit limits, are checked against the rule of the interface
 specification.

@@ -1,14 +1,18 @@
 # Faults that the word register's unit testbench must catch, one sed expression a line
-s/(sum_re\[5\] || /(1'b1 || /
-s/(sum_im\[5\] || /(1'b0 || /
-s/sum_re\[3:0\] != 4'd0/sum_re[3:1] != 3'd0/
-s/sum_im\[3:0\] != 4'd0/sum_im[2:0] != 3'd0/
-s/assign up_im = round \&\&/assign up_im = 1'b1 \&\&/
-s/assign clamp_im = round \&\&/assign clamp_im = 1'b0 \&\&/
-s/assign clamp_re = round \&\&/assign clamp_re = 1'b1 \&\&/
-s/assign clamp_im = round \&\& (/assign clamp_im = round \&\& !rounded_im[SUM_W-1] \&\& (/
-s/rounded_re\[SUM_W-1:15\]/rounded_re[SUM_W-1:16]/
-s/{15{!rounded_re\[SUM_W-1\]}}/{15{rounded_re[SUM_W-1]}}/
-s/{sum_im\[IN_W-1\], sum_im\[IN_W-1:5\]}/{1'b0, sum_im[IN_W-1:5]}/
+s/(sum\[axis\]\[LOW\] || /(1'b1 || /
+s/(sum\[axis\]\[LOW\] || /(1'b0 || /
+s/(sum\[axis\]\[LOW-2:0\] != '0)/(sum[axis][LOW-2:1] != '0)/
+s/(sum\[axis\]\[LOW-2:0\] != '0)/(sum[axis][LOW-3:0] != '0)/
+s/assign up = round \&\&/assign up = 1'b1 \&\&/
+s/assign below_carry = up \&\& /assign below_carry = round \&\& /
+s/assign clamp_high = round \&\&/assign clamp_high = 1'b0 \&\&/
+s/assign clamp_low = round \&\&/assign clamp_low = 1'b1 \&\&/
+s/ || (edge_ones \&\& below_carry)//
+s/assign clamp_low = round \&\& (carry ? under\[1\] : under\[0\]);/assign clamp_low = round \&\& under[0];/
+s/assign under\[c\] = upper\[c\]\[UPPER_W-1\] \&\& /assign under[c] = /
+s/assign above = carry || below_carry ? /assign above = carry ? /
+s/ ^ generate_below;/;/
+s/UPPER_W'(generate_below)/UPPER_W'(1'b0)/
+s/assign addend\[0\] = ~term_re;/assign addend[0] = term_re;/
 s/if (high) begin/if (!high) begin/
-s/assign sample = {cut_im, cut_re};/assign sample = {cut_re, cut_im};/
+s/assign sample = {cut\[1\], cut\[0\]};/assign sample = {cut[0], cut[1]};/
