@@ -157,11 +157,13 @@ class Simulator:
     """Random simulation shared by several netlists: a net's vector of values stands for its function.
 
     Every register output, port and constant gets the same vector in each netlist. A third of the
-    patterns draw ones with probability 1/2, a third with 1/10 and a third with 9/10, so that wide
-    decoders and rare enables are exercised too.
+    patterns draw ones with probability 1/2, a third with 1/8 and a third with 7/8, so that wide
+    decoders and rare enables are exercised too. A few thousand patterns are not enough: two
+    differently built adders' carries part only where about eight bits in a row propagate, which
+    3,072 patterns left unseen, so that a ripple carry was taken for a carry-select's.
     """
 
-    def __init__(self, cells, patterns=3072):
+    def __init__(self, cells, patterns=65536):
         self.cells = cells
         self.patterns = patterns
         self.mask = (1 << patterns) - 1
@@ -172,12 +174,12 @@ class Simulator:
         if key not in self.sources:
             generator = random.Random(hashlib.sha256(repr(key).encode()).digest())
             third = self.patterns // 3
-            value = 0
-            for offset, size, share in ((0, third, 0.5), (third, third, 0.1), (2 * third, self.patterns - 2 * third, 0.9)):
-                for bit in range(size):
-                    if generator.random() < share:
-                        value |= 1 << (offset + bit)
-            self.sources[key] = value
+            last = self.patterns - 2 * third
+            draw = generator.getrandbits
+            even = draw(third)
+            sparse = draw(third) & draw(third) & draw(third)
+            dense = draw(last) | draw(last) | draw(last)
+            self.sources[key] = even | (sparse << third) | (dense << (2 * third))
         return self.sources[key]
 
     def function(self, master, pin):
