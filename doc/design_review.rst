@@ -241,6 +241,19 @@ who had no part in it.
      - The whole sign-off run stays outside CI; CI's time is kept under about
        150 minutes and given in the README.
      - The CI run of the landing commit
+   * - E1
+     - 1,641 pins over the 1.0 ns transition limit at the slow corner on
+       ``route_l1_r12``, 1,125 of them unused reset pins tied high through a
+       forest of 3,534 ties and 4,391 buffers and inverters that the flow's
+       timer does not see, the rest on nets that the repairs after global
+       routing left.
+     - serious
+     - Placement gives each group of up to 8 constant inputs a tie of its own
+       once the cells are legal; the route stage repairs transitions after its
+       timing repair; the final stage mends transitions, setup and hold on
+       sign-off's extraction in up to three rounds.
+     - ``runs/electrical.rst``: no pin over the limit on ``route_l1_r29``,
+       setup +0.153 ns, hold +0.034 ns
    * - P1
      - Synthesis dropped recohere sum bits 4:0 and 23:21, since revision A
        reads bits 20:5 only; trial patches of revision B then rebuilt both

@@ -501,3 +501,428 @@ the floorplan does not yet have the margin that finding F1 asks for. The
 crowded channels point at the next change: fewer wires along the channels
 (write data entering at one mouth and leaving to four) or taller channels
 in the strong column, whose pairs are 31 um apart at their backs.
+
+Fifth series: buffers out of the channels
+-----------------------------------------
+
+The fifth series was run on a copy of the flow of ``route_l1_r12`` (commit
+``2dd8129``), ahead of the sixth series' change to the constant nets, and its
+changes are not yet in the committed flow. It judges the changes on both
+placement draws (``PLACE_SEED`` empty and ``PLACE_SEED=2``) by
+a global route after the clock tree, with the route stage's layer
+adjustments. Every run was stopped there, before detailed routing. "Short"
+is the router's count of gcell edges short of free tracks; the router reports
+it only above a few hundred, so below that the count comes from a routability
+check that routes a copy of the same layout and also foretells the violations
+of a first detailed pass. Both ways agree within 7% where both were run
+(642 and 650 on ``route_l1_r16``, 1,299 and 1,218 on ``route_l1_r12``).
+Rebuilt from commit ``2dd8129`` (the first draw on eight threads, the second
+on four), ``route_l1_r12`` and ``route_l1_r13`` gave the crowded gcells and
+setup figures of the fourth series again; ``route_l1_r12`` now counts 1,299
+short edges where its record gives 1,145.
+
+Cause
+~~~~~
+
+Sorting the nets in the crowded gcells of ``route_l1_r12`` by the cells on
+them showed three kinds of traffic that the floorplan does not ask for.
+
+- Scan links. The chains were stitched on the first placement, and the
+  timing-driven placement then moved flops by up to hundreds of microns, so
+  a chain ran from a bank register in a channel to a flop of the middle strip
+  and back again. 162 links of 259 um on average crossed the west mouth of
+  weak channel 2, the worst place of the layout.
+- Buffers of the fenced strips. The west and east strips are fenced to their
+  units, so every buffer that drives their cells, which belongs to no unit,
+  was kept out of them and stood in the nearest rows, the channels. On
+  ``route_l1_r18`` the weak channels held 475 leaf buffers of the east strip's
+  registers and 721 repair buffers of its units, and the strong channels 108
+  leaf buffers and 273 repair buffers of the ingress. Each of their nets had
+  to pass a channel mouth, where a net between two strips could otherwise
+  cross the column on Metal5.
+- The strong column's back gaps. Its pairs stood 31 um apart at their backs,
+  in rows held to 30% that carried about 250 um2 of cells each, while its
+  channels overflowed east to west (8,847 tracks, 6,002 of them in channel 3).
+
+Changes
+~~~~~~~
+
+Four changes were kept in the trial flow, and two later changes narrowed
+the first and the fourth after the runs below.
+
+- The chains are stitched again on the placed flops. Each keeps its first and
+  last flop, so only scan inputs are rewired and the buffered nets at the
+  scan ports stay.
+- The clock gates are held in place while the tree is built. The tree
+  builder had moved the gate of ``u_whiten_strong.u_coef`` 984 um from the
+  ``o21ai_1`` that drives its enable, and no repair after the tree buffered
+  that net (3.0 ns of slew), which was the -1.10 ns of ``route_l1_r13`` and
+  the -1.88 ns of ``route_l1_r16``.
+- Both columns stack their pairs down from the core's top edge with backs two
+  rows apart. The strong column gives all the height left to its channels,
+  which grow from 99.72 to 122.40 um; the weak column keeps its band, and the
+  strip widths do not change.
+- After the placement's first repair, each cell outside the fences whose
+  loads all lie in one fenced strip, at most 150 um from it
+  (``fence_join_reach``), moves into that strip at the centre of its loads,
+  and repair runs again on the nets that grew. After the tree, clock buffers
+  whose loads all lie in one fenced strip do the same.
+
+The placement and tree logs of the final flow on the first draw read::
+
+    flow: scan: chains stitched again on the placed flops, links 756 mm before, 518 mm after
+    flow: place: 492 cells moved into the fenced strips that they drive
+    flow: cts: 596 clock buffers moved into the fenced strips that they clock
+
+Runs
+~~~~
+
+Setup and hold are those after the tree (slow and fast corner). "Foretold"
+is the routability check's count of violations after a first detailed pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Draw
+     - Change
+     - Crowded gcells
+     - Short
+     - Foretold
+     - Setup (ns)
+     - Hold (ns)
+   * - ``route_l1_r12``
+     - 1
+     - flow of commit ``2dd8129``
+     - 11,573
+     - 1,299
+     - 13,344
+     - +0.094
+     - +0.100
+   * - ``route_l1_r13``
+     - 2
+     - the same
+     - 11,153
+     - 1,984
+     - not run
+     - -1.098
+     - +0.100
+   * - ``route_l1_r15``
+     - 1
+     - chains and scan_en tree again
+     - 8,263
+     - under the router's report
+     - not run
+     - -0.283
+     - +0.100
+   * - ``route_l1_r16``
+     - 2
+     - the same
+     - 8,323
+     - 642
+     - 9,613
+     - -1.881
+     - +0.052
+   * - ``route_l1_r16b``
+     - 2
+     - tree of ``route_l1_r16`` again, clock gates held
+     - not routed
+     -
+     -
+     - -1.103
+     - +0.097
+   * - ``route_l1_r17``
+     - 1
+     - clock gates held, strong column stacked
+     - 7,689
+     - 255
+     - 5,313
+     - +0.178
+     - +0.100
+   * - ``route_l1_r18``
+     - 2
+     - the same
+     - 8,566
+     - 481
+     - 7,111
+     - -0.151
+     - +0.100
+   * - ``route_l1_r19``
+     - 1
+     - every cell of a fenced strip moved in at each repair
+     - 1,031
+     - 0
+     - not counted
+     - -24.138
+     - +0.010
+   * - ``route_l1_r20``
+     - 1
+     - moved at the first placement repair only, with chains
+     - 1,708
+     - 0
+     - 676
+     - -0.077
+     - +0.100
+   * - ``route_l1_r21``
+     - 1
+     - buffers into scan inputs and port buffers left in place
+     - 1,529
+     - 16
+     - 712
+     - +0.383
+     - +0.100
+   * - ``route_l1_r22``
+     - 1
+     - chain ends kept at the second stitch
+     - 2,241
+     - 0
+     - 868
+     - +0.077
+     - +0.100
+   * - ``route_l1_r23``
+     - 2
+     - the same
+     - 1,415
+     - 1
+     - 889
+     - +0.458
+     - +0.012
+   * - ``route_l1_r24``
+     - 1
+     - scan_en tree of the first placement kept
+     - 1,888
+     - 0
+     - 874
+     - -1.299
+     - +0.100
+   * - ``route_l1_r25``
+     - 1
+     - cells moved without their chains
+     - 2,479
+     - 1
+     - 848
+     - -1.260
+     - +0.100
+   * - ``route_l1_r26``
+     - 1
+     - moves of 150 um at most (the final flow)
+     - 2,300
+     - 81
+     - 2,066
+     - +0.387
+     - +0.100
+   * - ``route_l1_r27``
+     - 2
+     - the final flow
+     - 8,197
+     - 26
+     - 1,969
+     - +0.058
+     - +0.027
+
+Overflow over the adjusted capacity, in tracks, by area (west strip
+north-south, channels east-west):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - ``r12``
+     - ``r15``
+     - ``r17``
+     - ``r26``
+     - ``r13``
+     - ``r16``
+     - ``r18``
+     - ``r27``
+   * - West strip
+     - 3,386
+     - 2,970
+     - 4,231
+     - 2,128
+     - 5,732
+     - 4,278
+     - 3,924
+     - 2,601
+   * - Strong channels
+     - 8,847
+     - 6,373
+     - 3,245
+     - 378
+     - 7,744
+     - 7,128
+     - 4,682
+     - 6,035
+   * - Weak channels
+     - 16,826
+     - 9,145
+     - 9,043
+     - 844
+     - 13,164
+     - 8,712
+     - 9,084
+     - 13,548
+   * - Whole die
+     - 34,851
+     - 21,413
+     - 19,556
+     - 5,346
+     - 34,271
+     - 25,092
+     - 21,154
+     - 22,895
+
+On the second draw the final flow still fills the channels past their
+adjusted capacity (Metal3 at 0.5), but only 26 gcell edges lack real tracks,
+against 1,984 before.
+
+Placed densities of the final flow's rows (``scripts/check_floorplan.tcl``),
+first and second draw: west strip 65.6 and 65.9%, strong channels 56.4 and
+57.9%, middle strip 90.7 and 90.4%, band under the weak column 91.9 and 91.3%,
+corridor 51.1 and 46.6%, weak channels 56.6 and 58.4%, east strip 42.7 and
+43.2%. The floorplan check passes on both placements, with the least channel
+in front of an SRAM pin edge still the moment banks' 85.3 um.
+
+Each run took about six minutes on four threads from the floorplan to the
+global route and its check.
+
+Dropped and failed
+~~~~~~~~~~~~~~~~~~
+
+Building the scan_en tree again on the placed loads (``route_l1_r15`` to
+``route_l1_r23``) hung the loads of the old tree's buffers on its root, but
+repair had put inverter pairs into that tree, so 946 scan enables of
+``route_l1_r22``'s placement were inverted and the scan shift run failed on
+15 of 16 chains. The tree of the first placement is kept. Without it
+(``route_l1_r24``) the scan shift run passes on all 21,501 flops.
+
+Moving every cell of a fenced strip into it at each repair
+(``route_l1_r19``) cleared the channels best, but a chain of buffers moved
+with its last one, so whole buffered nets collapsed onto their loads and left
+long wires behind them, which no repair after the tree mends: setup fell to
+-24.1 ns on the reset tree. Moving them once at placement, followed by a
+second repair, still let the reset tree's buffers drag their chains
+(``route_l1_r24``, -1.30 ns from the core reset to the table clock gates), and
+moving only cells whose loads already lay in a strip left long moves
+(``route_l1_r25``, -1.26 ns on reset recovery). The kept form moves a cell
+150 um at most, which keeps setup after the tree positive on both draws at the
+price of 81 and 26 short edges where ``route_l1_r22`` to ``route_l1_r25`` had
+none or one.
+
+``route_l1_r19`` to ``route_l1_r21`` failed the floorplan check's chain test
+on chain 14. Those runs, and ``route_l1_r15`` to ``route_l1_r18``, took the
+chain ends from the buffers at the scan ports, and on ``route_l1_r21`` the
+path to ``scan_out[14]`` ran through nine buffers and inverters, four of them
+shared with ``u_whiten_weak``'s logic, so taking the end there could rewire a
+functional cell. The kept form leaves each chain's first and last flop, and
+the buffered nets to its ports, as the first stitch made them. Only the
+congestion figures of ``route_l1_r15`` to ``route_l1_r23`` count.
+
+What is open
+~~~~~~~~~~~~
+
+The worst gcells left ask for 141% of what detailed routing fills with ease
+at the east mouth of weak channel 2 near (2434, 1368) um on the first draw,
+and 137% at its west mouth near (1656, 1310) um on the second. The west strip
+still carries 2,128 to 2,601 tracks over its adjusted north-south capacity
+(Metal2 at 0.65). Detailed routing was not run on the new flow, so its passes,
+run time and markers are unknown.
+
+Estimated on the global routes, setup is -0.337 ns on the first draw and
+-0.761 ns on the second. A copy of the route stage taken through its repairs
+after global routing and its incremental global route, and stopped there,
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First draw
+     - Second draw
+   * - Setup, slow (ns)
+     - +0.055
+     - -0.763
+   * - Hold, fast (ns)
+     - +0.084
+     - +0.092
+   * - Hold cells added
+     - 709
+     - 1,051
+   * - Gcell edges short afterwards
+     - 84
+     - 21
+   * - Violations foretold
+     - 2,094
+     - 1,991
+
+The repair does not recover the second draw: its worst path lies inside the
+ingress (``g_lane[0].sum_2`` to ``sum_low_3``, an adder carry chain), whose
+wires detour in the crowded west strip, and reset recovery into
+``u_whiten_weak`` misses by 0.554 ns. The scan shift run passes on the tree
+stage of ``route_l1_r27`` (all 21,501 flops on the chains, 1,426 to 1,430 a
+clock chain). The revision B site, the clock report and sign-off were not
+checked on the new flow.
+
+Sixth series: local ties
+------------------------
+
+The sixth series is the committed flow. Its one change before routing gives
+the unused reset pins local ties (``runs/electrical.rst``): the placement
+repairs had buffered the single tie-high net of synthesis into 3,534 ties and
+4,391 buffers and inverters with 762 constant nets over 200 um, which crossed
+the channels like any other wire. The fifth series' changes were not taken
+into it yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Draw
+     - Change
+     - Crowded gcells
+     - Short
+     - Setup after the tree (ns)
+     - Result
+   * - ``route_l1_r28``
+     - 1
+     - ties spread after the first global placement
+     - 8,462
+     - 561
+     - -1.486
+     - another placement; setup -2.08 ns after the route stage's repair
+       (``u_centre.out_valid`` to ``u_egress.rec_data[66]``); stopped
+   * - ``route_l1_r29``
+     - 1
+     - ties spread once the cells are legal (the flow of commit ``5390b7d``)
+     - 7,671
+     - 370
+     - +0.031
+     - routed; whole sign-off in ``runs/signoff_r29.rst``
+   * - ``route_l1_r30``
+     - 2
+     - the same, ``PLACE_SEED=2``
+     - 9,101
+     - 1,148
+     - -1.263
+     - the routability check says it will not route (12,251 violations
+       foretold); stopped after global routing
+
+The short edges of ``route_l1_r29`` come from the routability check
+(``check_routability``), which foretold 5,632 violations for a first
+detailed pass against 13,344 on ``route_l1_r12``. Its detailed routing::
+
+    stage                           figure
+    4_place                         setup +0.351 ns, hold -0.299 ns before the tree
+    5_cts                           setup +0.031 ns, hold +0.100 ns
+    after the route stage's repair  270 transition, 366 fanout and 3 load misses repaired (713 buffers, 315 resized)
+    detailed routing                15 min on 8 threads, no time limit, 0 markers
+    after the router's mending      1 router marker, 1 wiring fault
+    final stage                     three mending rounds, each routed to 0 markers
+    6_final (sign-off's extraction) setup +0.061 ns, hold +0.038 ns
+
+The second draw ``route_l1_r30`` repeats ``route_l1_r13``'s failure: the
+tree stage lost 1.26 ns and global routing left 1,148 short edges. The fifth
+series found the causes of both (a clock gate moved by the tree builder, and
+scan links and fenced-strip buffers in the channels), so its changes are the
+next step on top of the local ties. F1's acceptance, a second draw with no
+short edge after the tree, is not met.

@@ -56,3 +56,20 @@ route_l1_r12,1,final,0.148,0.0,0.049,11573 crowded gcells; 1145 gcell edges shor
 route_l1_r13,1,detailed route,-2.554,,,11153 crowded gcells; 1984 gcell edges short,22081 after 8 passes,,second placement draw of route_l1_r12's floorplan (PLACE_SEED=2); tree stage -1.098 ns; detailed routing stopped at 22830 markers
 route_l1_r14,1,placement,0.121,0.0,-0.301,,,,as route_l1_r12 with an inclusive east fence; middle strip 90.3% and east strip 42.7% of their rows; dropped
 eco_revb_r12,1,eco,-1.950,-96.4,0.049,,0 router markers,,revision B ECO on route_l1_r12: 172 cells added, 17 removed, none moved, 269 nets rerouted; new cells sized; scan and reset runs pass
+route_l1_r15,1,global route,-0.283,-2.8,0.100,8263 crowded gcells,,,flow of 2dd8129 with the scan chains and scan_en tree built again after the timing-driven placement (chain ends then taken at the port buffers); first draw; stopped after global routing
+route_l1_r16,1,global route,-1.881,-29.9,0.052,8323 crowded gcells; 642 gcell edges short,,,as route_l1_r15 on the second draw (PLACE_SEED=2); tree stage lost the gating check of u_whiten_strong.u_coef whose gate the tree builder moved 984 um from its enable driver; stopped after global routing
+route_l1_r16b,1,clock tree,-1.103,-129.0,0.097,,,,route_l1_r16's placement with the clock gates held in place during the tree; gating check cleared; centre-to-egress enable and reset tree left
+route_l1_r17,1,global route,0.178,0.0,0.100,7689 crowded gcells; 255 gcell edges short,,,as route_l1_r15 with the clock gates held and the strong column stacked from the top edge (channels 122.40 um); first draw; 5313 violations foretold for a first detailed pass
+route_l1_r18,1,global route,-0.151,-0.2,0.100,8566 crowded gcells; 481 gcell edges short,,,as route_l1_r17 on the second draw; 7111 violations foretold
+route_l1_r19,1,global route,-24.138,-11349.5,0.010,1031 crowded gcells; 0 gcell edges short,,,as route_l1_r17 with every cell driving only one fenced strip moved into it at each repair; buffered nets collapsed onto their loads; dropped
+route_l1_r20,1,global route,-0.077,-0.5,0.100,1708 crowded gcells; 0 gcell edges short,,,cells moved into the fenced strips once at placement with a second repair and clock buffers after the tree; 676 violations foretold; chain 14 failed the floorplan check
+route_l1_r21,1,global route,0.383,0.0,0.100,1529 crowded gcells; 16 gcell edges short,,,as route_l1_r20 with buffers into scan inputs and port buffers left in place; 712 violations foretold; chain 14 still failed the floorplan check
+route_l1_r22,1,global route,0.077,0.0,0.100,2241 crowded gcells; 0 gcell edges short,,,chain ends kept at the second stitch with the scan_en tree still rebuilt (946 scan enables inverted; scan shift run fails on 15 of 16 chains); first draw; 868 violations foretold; floorplan check passes; setup -1.183 ns on the global routes and +0.203 ns (hold +0.098 ns) after the route stage's repairs; detailed routing not run
+route_l1_r23,1,global route,0.458,0.0,0.012,1415 crowded gcells; 1 gcell edge short,,,as route_l1_r22 on the second draw (PLACE_SEED=2); 889 violations foretold; floorplan check passes; setup -0.415 ns on the global routes and -0.054 ns (hold +0.081 ns) after the route stage's repairs; detailed routing not run
+route_l1_r24,1,global route,-1.299,-3.4,0.100,1888 crowded gcells; 0 gcell edges short,,,as route_l1_r22 with the scan_en tree of the first placement kept; scan shift run passes on its placement; moved buffer chains dragged the reset tree (core reset to the table clock gates); first draw
+route_l1_r25,1,global route,-1.260,-66.9,0.100,2479 crowded gcells; 1 gcell edge short,,,as route_l1_r24 with only cells whose loads already lay in a strip moved; reset recovery failed; first draw
+route_l1_r26,1,global route,0.387,0.0,0.100,2300 crowded gcells; 81 gcell edges short,,,final flow of the fifth series (moves into the fenced strips of 150 um at most); first draw; 2066 violations foretold; floorplan check passes; setup -0.337 ns on the global routes and +0.055 ns (hold +0.084 ns) after the route stage's repairs; detailed routing not run
+route_l1_r27,1,global route,0.058,0.0,0.027,8197 crowded gcells; 26 gcell edges short,,,final flow of the fifth series on the second draw (PLACE_SEED=2); 1969 violations foretold; floorplan check passes; setup -0.761 ns on the global routes and -0.763 ns (hold +0.092 ns) after the route stage's repairs (ingress adder in the west strip); scan shift run passes on its tree stage; detailed routing not run
+route_l1_r28,1,global route,-2.080,,,8462 crowded gcells; 561 gcell edges short,,,flow of route_l1_r12 with the constant inputs given local ties after the first global placement; tree stage -1.486 ns; another placement; stopped after the route stage's repair
+route_l1_r29,1,final,0.061,0.0,0.038,7671 crowded gcells; 370 gcell edges short,0 router markers after the final stage's mending,,flow of 5390b7d: local ties once the cells are legal; transition repair after global routing; three mending rounds on sign-off's extraction; 15 min detailed routing; whole sign-off in runs/signoff_r29.rst
+route_l1_r30,1,global route,-1.263,,,9101 crowded gcells; 1148 gcell edges short,,,second placement draw of route_l1_r29's flow (PLACE_SEED=2); figures after the tree; routability check foretells 12251 violations; stopped after global routing
