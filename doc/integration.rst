@@ -9,7 +9,7 @@ TopMetal2 straps that cross it. This guide gives what
 you need to place, connect, power and time it. ``interface.rst`` gives the
 behaviour at the ports and registers, and ``spec.rst`` the design.
 
-Figures taken from a layout come from run ``route_l1_r12``. Coordinates are
+Figures taken from a layout come from run ``route_l1_r29``. Coordinates are
 in um from the die's lower-left corner.
 
 Pins
@@ -27,7 +27,7 @@ Both count from the mean clock arrival at the block's registers, with a
    * - Edge
      - Pins
      - Layer
-     - Span (run ``route_l1_r12``)
+     - Span (run ``route_l1_r29``)
      - Clock
      - Budget in / out (func)
    * - West (x = 0)
@@ -138,7 +138,7 @@ tester controls reset during scan. In functional use both ports must be low.
 
    * - Chains
      - Clock
-     - Flops per chain (run ``route_l1_r12``)
+     - Flops per chain (run ``route_l1_r29``)
    * - 0 to 14
      - ``clk``
      - 1,427 in chains 0, 5 and 10, 1,428 in the others
@@ -174,11 +174,11 @@ the keep-out, so they can be fed only from the west edge. Connect your grid
 to the strap ends at both edges, or to the straps along their length from
 your own TopMetal2 or a layer above.
 
-The block's sign-off on run ``route_l1_r12`` gave a static IR drop of 1.35% on
-``VDD`` (16.2 mV) and 1.31% on ``VSS`` (15.8 mV) at the typical corner, with
+The block's sign-off on run ``route_l1_r29`` gave a static IR drop of 1.41% on
+``VDD`` (16.9 mV) and 1.32% on ``VSS`` (15.8 mV) at the typical corner, with
 the block fed only at the 50 ``VDD`` and 52 ``VSS`` strap ends at the die
 edges. The drops of the levels add, so of the 3% per rail your grid may drop
-at most 1.65% on ``VDD`` and 1.69% on ``VSS`` up to those strap ends.
+at most 1.59% on ``VDD`` and 1.68% on ``VSS`` up to those strap ends.
 
 Keep-out
 --------

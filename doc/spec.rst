@@ -304,11 +304,14 @@ column and the corridor hold middle-strip cells; the east strip's fence
 starts above the keep-out.
 
 The frozen die does not leave the middle strip the 65% of the plan. Once
-placed and repaired, the regions of run ``route_l1_r12`` hold these
-densities of their rows (``scripts/check_floorplan.tcl``): west strip 61.7%,
-strong channels 55.6%, middle strip 91.4%, band under the weak column 92.0%,
-corridor 49.9%, weak channels 59.8% and east strip 42.6%. That run routes to
-no router marker, so the middle strip is taken at about 91% of its rows. An
+placed and repaired, the regions of run ``route_l1_r29`` hold these
+densities of their rows (``scripts/check_floorplan.tcl``): west strip 62.3%,
+strong channels 52.5%, middle strip 91.4%, band under the weak column 92.2%,
+corridor 43.9%, weak channels 55.4% and east strip 43.3%. That run routes to
+no router marker, so the middle strip is taken at about 91% of its rows.
+Every group of up to 8 unused reset pins has a tie cell beside it (5,561 in
+all), since one tie net buffered across the die crowded the channels and
+broke the transition limit. An
 inclusive east fence, which lets middle cells into the east strip, moved
 less than one point (run ``route_l1_r14``). Metal5 over the weak SRAMs
 carried 27% of its tracks on run ``route_l1_r8``, so wires can still cross
@@ -344,7 +347,6 @@ gates and one flop, all 64 flops on scan chains, and at least one clock leaf
 of the register with fewer than 8 sinks, which the new flop joins. The
 placement holds the room with two hard blockages just above and below the
 register, and two beside ``CTRL.enable``, sized for about 250 cells at 70%
-density; the ECO stage removes them. On run ``route_l1_r12`` 5,538 um2 are
+density; the ECO stage removes them. On run ``route_l1_r29`` 5,468 um2 are
 free within 20 um of the register, and the least loaded of its 13 clock
-leaves has 6 sinks. The revision B ECO there added 172 cells and moved none
-(``runs/eco_revb.rst``).
+leaves has 4 sinks (``runs/eco_revb.rst`` has the ECO runs).
