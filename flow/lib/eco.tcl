@@ -166,6 +166,43 @@ proc eco_sweep {nets} {
     return $removed
 }
 
+# Move each cell to the middle of the cells it connects to, held within its box where it has one
+proc eco_centre_pass {names bounds} {
+    foreach name $names {
+        set inst [dict get $::eco_new_cells $name]
+        set xs {}
+        set ys {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE" && ![eco_is_antenna $neighbour]} {
+                    lassign [eco_center $neighbour] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {[llength $xs] == 0} {
+            lassign $::site_center x y
+        } else {
+            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        }
+        if {[dict exists $bounds $name]} {
+            lassign [dict get $bounds $name] x0 y0 x1 y1
+            set master [$inst getMaster]
+            set x [expr {max(min($x - [$master getWidth] / 2, $x1 - [$master getWidth]), $x0)}]
+            set y [expr {max(min($y - [$master getHeight] / 2, $y1 - [$master getHeight]), $y0)}]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Every cell but fill, with its cell, place and orientation
 proc eco_snapshot {} {
     set cells {}
@@ -262,10 +299,12 @@ flow_note [format "eco: site of %d flops at (%.1f %.1f) - (%.1f %.1f) um" [lleng
 
 # Free the room: the placement blockages that the floorplan kept there
 set freed 0
+set freed_boxes {}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$box xMin] < [lindex $room 2] && [$box xMax] > [lindex $room 0] &&
             [$box yMin] < [lindex $room 3] && [$box yMax] > [lindex $room 1]} {
+        lappend freed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         odb::dbBlockage_destroy $blockage
         incr freed
     }
@@ -425,40 +464,84 @@ foreach entry $eco_cells {
     dict set owners [lindex $entry 0] [lindex $entry 6]
 }
 set pending [dict keys $eco_new_cells]
-for {set pass 0} {$pass < 3} {incr pass} {
-    foreach name $pending {
-        set inst [dict get $eco_new_cells $name]
-        set xs {}
-        set ys {}
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE" && ![eco_is_antenna $neighbour]} {
-                    lassign [eco_center $neighbour] x y
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
-        }
-        if {[llength $xs] == 0} {
-            lassign $site_center x y
-        } else {
-            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        }
-        set anchor [expr {[dict exists $owners $name] ? [dict get $anchors [dict get $owners $name]] : $site_center}]
-        if {[eco_in_box $anchor $room]} {
-            lassign $room x0 y0 x1 y1
-            set x [expr {min(max($x, $x0), $x1)}]
-            set y [expr {min(max($y, $y0), $y1)}]
-        }
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+set bounds {}
+foreach name $pending {
+    set anchor [expr {[dict exists $owners $name] ? [dict get $anchors [dict get $owners $name]] : $site_center}]
+    if {[eco_in_box $anchor $room]} {
+        dict set bounds $name $room
     }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    eco_centre_pass $pending $bounds
+}
+
+# Keep each group of cells that the block names within one freed box of the room
+# Left to the legalizer, the cells of one cone spread over every free row of the room, and its chains cross
+# the room on most gates. The largest group takes the nearest box with room for it, at most eco_group_fill
+# full, and more passes then draw the cells of each group together within their box.
+set groups {}
+foreach name $pending {
+    if {![dict exists $owners $name]} {
+        continue
+    }
+    foreach {group pattern} $eco_cell_groups {
+        if {[regexp -- $pattern [dict get $owners $name]]} {
+            dict lappend groups $group $name
+            break
+        }
+    }
+}
+set box_room {}
+foreach box $freed_boxes {
+    lassign $box x0 y0 x1 y1
+    lappend box_room [expr {$eco_group_fill * ($x1 - $x0) * double($y1 - $y0)}]
+}
+set group_order {}
+dict for {group names} $groups {
+    set area 0.0
+    set xs 0.0
+    set ys 0.0
+    foreach name $names {
+        set inst [dict get $eco_new_cells $name]
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+        lassign [$inst getLocation] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    lappend group_order [list $group $area [expr {$xs / [llength $names]}] [expr {$ys / [llength $names]}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $group_order] {
+    lassign $entry group area x y
+    set best -1
+    for {set index 0} {$index < [llength $freed_boxes]} {incr index} {
+        if {[lindex $box_room $index] < $area} {
+            continue
+        }
+        lassign [lindex $freed_boxes $index] x0 y0 x1 y1
+        set distance [eco_distance [list $x $y] [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    if {$best < 0} {
+        flow_note [format "eco: no freed box holds the %.0f um2 of group %s, left to the legalizer" \
+            [expr {$area / pow([$block getDbUnitsPerMicron], 2)}] $group]
+        continue
+    }
+    lset box_room $best [expr {[lindex $box_room $best] - $area}]
+    set box [lindex $freed_boxes $best]
+    foreach name [dict get $groups $group] {
+        dict set bounds $name $box
+    }
+    lassign $box x0 y0 x1 y1
+    flow_note [format "eco: group %s of %d cells (%.0f um2) kept in the box (%.1f %.1f) - (%.1f %.1f) um" $group \
+        [llength [dict get $groups $group]] [expr {$area / pow([$block getDbUnitsPerMicron], 2)}] \
+        [eco_microns $x0] [eco_microns $y0] [eco_microns $x1] [eco_microns $y1]]
+}
+for {set pass 0} {$pass < $eco_group_passes} {incr pass} {
+    eco_centre_pass $pending $bounds
 }
 set locked [eco_lock]
 detailed_placement

@@ -5,6 +5,16 @@ set eco_site_pattern {u_notch.g_stream*u_word.word*}
 set eco_site_margin 20.0
 set eco_cell_limit 400
 
+# Cone groups by the word register bits they serve: I in bits 15:0 and 47:32, Q in 31:16 and 63:48
+# Each rounding is one cone with a long carry chain, and the rows kept above and below the register lie 110 um
+# apart, so a cone is held within one of them.
+set eco_cell_groups {
+    in_phase {u_word\.word\\\[([0-9]|1[0-5]|3[2-9]|4[0-7])\\\]}
+    quadrature {u_word\.word\\\[(1[6-9]|2[0-9]|3[01]|4[89]|5[0-9]|6[0-3])\\\]}
+}
+set eco_group_fill 0.8
+set eco_group_passes 8
+
 # Loads per net, the Liberty's fanout limit, which binds clock leaves too
 set eco_max_fanout 8
 
