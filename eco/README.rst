@@ -41,25 +41,33 @@ The recohere's last adder (``in_re = shared - term_re + carry``, ``in_im =
 shared + term_im + carry``, with a carry of -1 to 2 from the rounded-off bits)
 is a ripple adder in revision A's layout, so its upper sum bits arrive too late
 for an increment and a clamp behind them. Revision B therefore reads only the
-sum's bits below ``SELECT`` (12), which arrive early, and adds the bits from
+sum's bits below ``SELECT`` (15), which arrive early, and adds the bits from
 ``SELECT`` up again from the operand registers (``shared_3``, ``re_3`` and
 ``im_3`` of ``u_recohere``), once for each carry into ``SELECT``:
 
-- The low bits 11 to 5 are rounded with their own increment, which carries
-  into bit 12 only where they are all 1.
-- The generate of bit 11 is added into the upper copies, so that the carry
+- The low bits 14 to 5 are rounded with their own increment, which carries
+  into bit 15 only where they are all 1. The run of ones is taken from bit 5
+  up, in the order in which the ripple delivers the bits, and the rounding
+  joins each bit last, because an increment that starts from the rounding
+  waits for every sum bit in turn.
+- The generate of bit 14 is added into the upper copies, so that the carry
   left to select with is that of a two-operand sum, 0 or 1. That carry is the
-  kept sum bit 12 XOR the operands' bit 12 XOR that generate. It is never 1
+  kept sum bit 15 XOR the operands' bit 15 XOR that generate. It is never 1
   together with the rounding's carry.
 - The select takes the copy with a carry of 1 where either carry is 1. The
   clamp flags come from the two copies' bits 23 to 20, selected by the same
-  carry, so no flag waits for a sum bit above 12.
+  carry, so no flag waits for a sum bit above 15.
 
 ``(* keep *)`` holds the select's inputs (``carry``, ``below_carry`` and the
 clamp flags). Without it, synthesis folds the selected upper bits back into the
-kept sum bits, which the ECO would then take from the layout's slow ripple.
+kept sum bits, which the ECO would then take from the layout's slow ripple. It
+also holds the run of ones, which synthesis would otherwise start from the
+rounding again.
+
 ``SELECT`` trades cells against timing: a higher one builds fewer upper bits
-twice but waits longer for the ripple. It must lie between 7 and 19.
+twice but waits longer for the ripple. It must lie between 7 and 19. On the
+routed layout of run ``route_l1_r29``, 15 balances the ripple against the
+upper copies' own carry chains (``runs/eco_revb.rst``).
 
 Building and testing
 --------------------

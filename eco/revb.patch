@@ -177,7 +177,7 @@
  endmodule
 --- a/rtl/pcd_notch_word.sv
 +++ b/rtl/pcd_notch_word.sv
-@@ -5,30 +5,110 @@
+@@ -5,30 +5,118 @@
  ) (
    input  logic                   clk,
    input  logic                   high,
@@ -204,7 +204,7 @@
 +  // ripple reaches them too late for the rounding.
 +  localparam int LOW = 5;
 +  localparam int HIGH = LOW + 15;
-+  localparam int SELECT = 12;
++  localparam int SELECT = 15;
 +  localparam int UPPER_W = IN_W - SELECT;
 +  localparam int RIPPLE_W = SELECT - LOW;
 +  localparam int KEPT_W = HIGH + 1 - SELECT;
@@ -253,13 +253,21 @@
 +    (* keep *) logic [1:0] over;
 +    (* keep *) logic     edge_ones;
 +    (* keep *) logic [1:0] under;
++    (* keep *) logic [RIPPLE_W:0] ones;
 +
 +    // Round up where the dropped bits exceed a half, or equal it on an odd value
 +    assign up = round && sum[axis][LOW-1] && (sum[axis][LOW] || (sum[axis][LOW-2:0] != '0));
 +
-+    // Round the low bits of the sum, which arrive early
-+    assign below = sum[axis][SELECT-1:LOW] + RIPPLE_W'(up);
-+    assign below_carry = up && (&sum[axis][SELECT-1:LOW]);
++    // Round the low bits of the sum, which arrive early. The run of ones is
++    // taken from bit LOW up, in the order that the ripple delivers the bits,
++    // and up joins each bit last: an increment that starts from up waits for
++    // every sum bit in turn after it.
++    assign ones[0] = 1'b1;
++    for (genvar i = 0; i < RIPPLE_W; i++) begin : g_below
++      assign ones[i+1] = ones[i] && sum[axis][LOW+i];
++      assign below[i] = sum[axis][LOW+i] ^ (up && ones[i]);
++    end
++    assign below_carry = up && ones[RIPPLE_W];
 +
 +    // Add the upper bits for a carry into SELECT of 0 and 1. The generate of
 +    // bit SELECT - 1 goes in here, so that the carry left to select with is
