@@ -121,7 +121,7 @@ sources.VSS = [["TopMetal2", 1.10, 2066.14], ["TopMetal2", 2911.06, 2066.14], ["
 [frozen]
 start = "build/windhoek_pcd/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.round"]
+except = ["u_regs.round$_DFFE_PP0P_"]
 reason = "u_regs.round is the one new flop, the CTRL.round bit; it joins an existing clock leaf of the notch output word register and is the only new sink of the clock tree"
 
 # At most 400 cells added or moved by the ECO
