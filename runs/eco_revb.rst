@@ -70,3 +70,195 @@ decides the clamp at about 9.5 ns for an estimated 100 to 130 more cells,
 within the 400. That needs the adder's operands in ``pcd_notch_word`` and a
 new synthesis, cone set and proof. Revision B's whole sign-off has not been
 run.
+
+Revision B ECO on route_l1_r29 (eco_revb_r29)
+=============================================
+
+``make eco`` applied revision B to the routed database of run
+``route_l1_r29`` (commit ``5390b7d``) on 4 threads. The patch reads the
+recohere adder's operands and adds the upper bits again as two copies, one
+for each carry into ``SELECT``, and the cone planner simulates 65,536
+patterns. The sub-makes of ``eco-scan``, ``eco-xreset`` and ``eco-equiv``
+were run as their own recipes, so that no revision A stage ran again.
+
+First run and diagnosis
+-----------------------
+
+With the patch as committed (``SELECT`` 12) the stage added 340 cells and
+missed setup by 2.190 ns on the word register, on the I and Q paths alike::
+
+    re_3[12]/Q          5.246
+    revb_cell_12..23    8.398   upper copy, ripple over bits 12 to 23
+    revb_cell_52..60   11.741   second copy and clamp flags
+    revb_cell_63..65   12.695   clamp select, 7 loads
+    word[10]/D         13.854   required 11.664
+
+No net of the new structure came from the layout by mistake. The planner took
+only the operand registers, the layout adder's operand gates (5.5 to 6.1 ns)
+and the ripple's sum bits 0 to 12 (up to 8.89 ns) from the layout. The miss
+was wire. The same cone timed at 4.5 ns from the clock edge on the
+synthesized netlist without wires, and at 9.2 ns on the layout. The two rows
+that the floorplan keeps free above and below the word register lie 110 um
+apart, and the legalizer put the cells of one cone into both. The path above
+crossed 1.6 mm of wire in 22 gates, most of them of drive 1.
+
+Fixes
+-----
+
+``flow/lib/eco.tcl`` now holds each cone group that the block names (I and
+Q, by the word register bits that they serve) within one freed box, and
+draws its cells together there by connection. That left the upper copies'
+own carry chains as the latest paths, 29 gates from the operands. A higher
+``SELECT`` shortens them and waits longer for the ripple. At 15 the rounding's
+increment over bits 14 to 5 was the latest path, because synthesis chained it
+from the rounding. The patch now takes the run of ones from bit 5 up, in the
+order in which the ripple delivers the bits, and joins the rounding last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (slow)
+     - TNS
+     - Cells added
+   * - Patch as committed, ``SELECT`` 12
+     - -2.190 ns
+     - -101.4 ns
+     - 340
+   * - Cones held within one freed box each
+     - -2.037 ns
+     - -58.4 ns
+     - 340
+   * - And drawn together within the box
+     - -1.209 ns
+     - -31.4 ns
+     - 340
+   * - ``SELECT`` 14
+     - -0.717 ns
+     - -14.7 ns
+     - 330
+   * - ``SELECT`` 15
+     - -0.357 ns
+     - -5.6 ns
+     - 332
+   * - ``SELECT`` 16
+     - -0.473 ns
+     - -10.6 ns
+     - 295
+   * - ``SELECT`` 15 and the run of ones (committed)
+     - -0.210 ns
+     - -3.2 ns
+     - 320
+
+Four other structures were tried and dropped. An upper copy split into two
+carry-selected halves took 87 more cells in a synthesis of the word register
+alone and gained 0.4 ns there. Selecting the whole cut by the carry last took
+the patch to 460 cells, and precomputing the select for either value of sum
+bit 15 took it to 408, both over the limit of 400. Selecting the rounding's
+own carry ahead of the carry left synthesis with a longer upper copy
+(-0.961 ns). A setup repair that may also rebuild the new cones gained
+nothing, and 20 passes in the box in place of 8 gave the same slack.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco_revb_r12
+     - eco_revb_r29
+   * - Layout
+     - route_l1_r12
+     - route_l1_r29
+   * - Registers changed
+     - 66
+     - 68 (``u_regs.enable`` and ``u_regs.err`` too, for the refusal)
+   * - Cells added
+     - 172
+     - 320 (319 cone cells and the new flop)
+   * - Cells removed
+     - 17
+     - 41
+   * - Cells moved
+     - 0
+     - 0
+   * - Cells added or moved (limit 400)
+     - 172
+     - 320
+   * - Nets rerouted
+     - 269
+     - 490
+   * - Router markers
+     - 0
+     - 0
+   * - Setup WNS, slow (flow)
+     - -1.950 ns
+     - -0.210 ns
+   * - Setup TNS, slow (flow)
+     - -96.4 ns
+     - -3.2 ns
+   * - Hold WNS, fast (flow)
+     - +0.049 ns
+     - +0.038 ns
+   * - Scan shift, all 16 chains
+     - SCAN PASS
+     - SCAN PASS (21,502 flops, the new flop included)
+   * - Reset runs, RTL and netlist
+     - XRESET PASS
+     - XRESET PASS
+   * - Equivalence with the revision B RTL
+     - no proof in 3,600 s (exit 2)
+     - EQUIVALENT (exit 0) in 232 s
+
+The new flop ``u_regs.round`` hangs on clock leaf ``clknet_leaf_1136_clk``
+and sits ahead of ``u_notch.g_stream[0].u_word.word[37]`` on that flop's scan
+chain.
+
+Sign-off front
+--------------
+
+``signoff run signoff/windhoek_pcd_revb.toml -j 4 --only
+slack,electrical,frozen,goals`` ran from a folder outside the checkout that
+links every item of it, with ``build/windhoek_pcd`` and
+``build/windhoek_pcd_revb`` linked to this run's build folders, so the
+committed paths held. It ended with SIGNOFF FAIL in 649 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - OPEN: setup -0.096 ns (func, slow), 13 of 44,305 endpoints, -0.783 ns
+       in all, from ``carry_re_3[1]`` to ``word[0]``; hold +0.034 ns
+   * - electrical
+     - FAIL: 15 pins over the 1.0 ns slew limit (worst ``revb_cell_285/A2``,
+       1.189 ns), and ``_2937_/Y``, ``shared_3[16]`` and ``shared_3[21]`` of
+       ``u_recohere`` with 9 loads (limit 8), in every mode and corner
+   * - frozen
+     - FAIL: ``placement`` counts the 41 cells of the old cones that the ECO
+       removed; ``clock_tree`` counts the new flop, which ``except`` named
+       without its register suffix. With the name as the check prints it,
+       ``--only frozen`` passes 6 of 7 items (254 s), ``placement`` failing
+   * - goals
+     - ``eco_cells_added_moved`` 320 passes; the bench and die area figures
+       were not measured by these checks (error)
+
+Open
+----
+
+Setup still misses by 0.210 ns in the flow and 0.096 ns in sign-off, all on I
+bits of the word register, on one path: from ``carry_re_3[1]`` through
+revision A's ripple to sum bit 15 (9.55 ns), the carry XOR (``revb_cell_7``, a
+``sg13g2_xor2_1`` with 0.037 pF, 0.60 ns), the select and the clamp. Q meets
+it, since its ripple is faster.
+
+The slew misses are on the control register's read-back cone
+(``u_regs.rdata[1]``), which reaches registers across the die, and the fanout
+misses are layout nets that already had 8 loads before the ECO took them. A
+slew and fanout repair of the new nets in the ECO stage (``repair_design``,
+with every unchanged cell held) cleared both with 23 buffers, but its buffers
+took the I carry path to -0.491 ns, so it was left out. The 41 removed cells
+need an entry in ``[frozen] except`` for each, or the ECO must keep the dead
+gates. The whole sign-off of revision B has not been run.

@@ -73,3 +73,4 @@ route_l1_r27,1,global route,0.058,0.0,0.027,8197 crowded gcells; 26 gcell edges 
 route_l1_r28,1,global route,-2.080,,,8462 crowded gcells; 561 gcell edges short,,,flow of route_l1_r12 with the constant inputs given local ties after the first global placement; tree stage -1.486 ns; another placement; stopped after the route stage's repair
 route_l1_r29,1,final,0.061,0.0,0.038,7671 crowded gcells; 370 gcell edges short,0 router markers after the final stage's mending,,flow of 5390b7d: local ties once the cells are legal; transition repair after global routing; three mending rounds on sign-off's extraction; 15 min detailed routing; whole sign-off in runs/signoff_r29.rst
 route_l1_r30,1,global route,-1.263,,,9101 crowded gcells; 1148 gcell edges short,,,second placement draw of route_l1_r29's flow (PLACE_SEED=2); figures after the tree; routability check foretells 12251 violations; stopped after global routing
+eco_revb_r29,1,eco,-0.210,-3.2,0.038,,0 router markers,,revision B ECO on route_l1_r29: 320 cells added, 41 removed, none moved, 490 nets rerouted; cones held in the freed rows, SELECT 15 and a run of ones; scan and reset runs pass; equivalent (exit 0) in 232 s
