@@ -156,8 +156,8 @@ proc serpentine {flops band} {
     lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
-# Stitch the chains by location: chains 0 to 14 on clk, the last on pclk
-proc scan_stitch {} {
+# Order the scan flops into chains by location: chains 0 to 14 on clk, the last on pclk
+proc scan_chains {} {
     set block [ord::get_db_block]
     set band [expr {60 * [$block getDbUnitsPerMicron]}]
     set clock_of {}
@@ -216,9 +216,18 @@ proc scan_stitch {} {
         }
     }
 
-    # Wire each chain from its scan_in to its scan_out
+    dict for {chain members} $chains {
+        dict set chains $chain [ungated_ends $members $followers $followed]
+    }
+    return $chains
+}
+
+# Stitch the chains by location, each from its scan_in to its scan_out
+proc scan_stitch {} {
+    set block [ord::get_db_block]
+    set chains [scan_chains]
     foreach chain [lsort -integer [dict keys $chains]] {
-        set members [ungated_ends [dict get $chains $chain] $followers $followed]
+        set members [dict get $chains $chain]
         set previous [port_net "scan_in\[$chain\]"]
         foreach inst $members {
             set term [$inst findITerm SCD]
@@ -235,8 +244,86 @@ proc scan_stitch {} {
             remove_dead_ties $old
         }
         $out connect $previous
+        dict set ::scan_ends $chain [list [lindex $members 0] [lindex $members end]]
         flow_note "scan: chain $chain has [llength $members] flops, starts on [[lindex $members 0] getName], ends on [[lindex $members end] getName]"
     }
+}
+
+# Sum of the distances from each scan flop to the cell that drives its scan input, in um
+proc scan_link_length {} {
+    set block [ord::get_db_block]
+    set total 0.0
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} {
+            continue
+        }
+        set net [[$inst findITerm SCD] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                lassign [[$term getInst] getLocation] driver_x driver_y
+                set total [expr {$total + abs($x - $driver_x) + abs($y - $driver_y)}]
+            }
+        }
+    }
+    expr {$total / [$block getDbUnitsPerMicron]}
+}
+
+# Stitch the chains again on the places of the timing-driven placement
+# The first stitch follows the first placement, after which flops move by up to hundreds of microns, so the
+# chains ran in and out of the SRAM channels (162 links of 259 um on average through one weak channel's west
+# mouth, run route_l1_r12). Each chain keeps its first and last flop, so the nets from scan_in and to scan_out,
+# which placement has buffered, stay as they are.
+proc scan_restitch {} {
+    set block [ord::get_db_block]
+    set before [scan_link_length]
+
+    # Take the chains apart between their ends, and drop the nets made only for them
+    set ends {}
+    dict for {chain pair} $::scan_ends {
+        foreach inst $pair {
+            dict set ends [$inst getName] 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop $inst] && ![dict exists $ends [$inst getName]]} {
+            [$inst findITerm SCD] disconnect
+        }
+    }
+    dict for {chain pair} $::scan_ends {
+        [[lindex $pair 1] findITerm SCD] disconnect
+    }
+    foreach net [$block getNets] {
+        if {[string match *_Q_scan [$net getName]] && [llength [$net getBTerms]] == 0} {
+            set loads 0
+            foreach term [$net getITerms] {
+                if {[$term isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+
+    # Wire each chain's new section between its kept ends
+    dict for {chain members} [scan_chains] {
+        lassign [dict get $::scan_ends $chain] head tail
+        set previous [pin_net $head Q]
+        foreach inst $members {
+            if {![dict exists $ends [$inst getName]]} {
+                [$inst findITerm SCD] connect $previous
+                set previous [pin_net $inst Q]
+            }
+        }
+        [$tail findITerm SCD] connect $previous
+    }
+    flow_note [format "scan: chains stitched again on the placed flops, links %.0f mm before, %.0f mm after" \
+        [expr {$before / 1000.0}] [expr {[scan_link_length] / 1000.0}]]
 }
 
 # Put a flop of the ungated clock tree at both ends of a chain
@@ -299,11 +386,13 @@ proc remove_dead_ties {net} {
 
 # Buffer scan_en as a tree of fanout 8, grouping neighbours by location
 # Each level takes the loads in serpentine order, eight at a time, and drives them from a buffer at their centre.
-proc scan_enable_tree {} {
+proc scan_enable_tree {{root ""}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
-    set root [port_net scan_en]
+    if {$root eq ""} {
+        set root [port_net scan_en]
+    }
     set loads {}
     foreach term [$root getITerms] {
         if {[$term isInputSignal]} {
@@ -347,4 +436,64 @@ proc scan_enable_tree {} {
         set band [expr {$band * 3.0}]
         incr level
     }
+}
+
+# Buffer, inverter or delay cell with one input A, as repair puts them on a net
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf_|inv_|dlygate4sd\d_)\d+$} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getNet]
+        }
+    }
+    return NULL
+}
+
+# Build the scan_en tree again on the placed loads, below the port buffer
+# The groups of eight were drawn at the first placement and had spread to 135 um on average (run route_l1_r12).
+proc scan_enable_retree {} {
+    set block [ord::get_db_block]
+
+    # Find the net below the port's buffers
+    set root [port_net scan_en]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set loads {}
+        foreach term [$root getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads [$term getInst]
+            }
+        }
+        set load [lindex $loads 0]
+        if {[llength $loads] != 1 || ![is_repeater $load] || [string match scan_en_tree_* [$load getName]]} {
+            break
+        }
+        set root [output_net $load]
+    }
+
+    # Hang every load on the root again and remove the old buffers
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match scan_en_tree_* [$inst getName]]} {
+            lappend buffers $inst
+        }
+    }
+    foreach inst $buffers {
+        set net [output_net $inst]
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && ![string match scan_en_tree_* [[$term getInst] getName]]} {
+                $term disconnect
+                $term connect $root
+            }
+        }
+    }
+    foreach inst $buffers {
+        set net [output_net $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    flow_note "scan: [llength $buffers] scan_en tree buffers removed"
+    scan_enable_tree $root
 }
