@@ -13,10 +13,25 @@ foreach inst [$block getInsts] {
 }
 flow_note "cts: [dict size $sram_clocks] SRAM clock pins held off the tree"
 
+# Hold the clock gates where placement put them, beside their enable logic
+# The tree builder moved a gate toward its registers, up to 1 mm from the o21ai_1 that drives its enable, and no
+# repair after the tree buffered that net (3.0 ns of slew, -1.88 ns at u_whiten_strong.u_coef, run route_l1_r16).
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend clock_gates $inst
+    }
+}
+
 # Leaves of eight at most, as the library's fanout limit binds clock nets too
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+foreach inst $clock_gates {
+    $inst setPlacementStatus PLACED
+}
+flow_note "cts: [llength $clock_gates] clock gates held in place"
 
 # Hang each SRAM clock some levels above the leaf of its capture registers, so that it leads them
 # The lead helps the read path and the SRAM input hold. Where that net is full, the next one up takes it.
