@@ -115,10 +115,8 @@ flow_note [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um, utilization
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site CoreSite
 
-# Stack four facing pairs in each column, channels as high as the core allows
-set pair_pitch [expr {$core_height / 4.0}]
-set channel [expr {min(max($pair_pitch - 2.0 * $big_height - 4.0 * $sram_halo - 20.0, $channel_min), $channel_max)}]
-set pair_height [expr {2.0 * $big_height + $channel}]
+# The strip sizing below counts every channel at the strong column's height
+set channel $strong_channel
 
 # Size the strips from their units at no more than the strip density limit
 # Rows between the pairs and at the column ends count half to each neighbouring strip, and the channel
@@ -174,36 +172,38 @@ set strong_x [expr {$core_x0 + $west_width + $sram_halo}]
 set weak_x [expr {$strong_x + $column_width + $middle_width}]
 
 # The lower SRAM of a pair is mirrored so that its pins face up into the shared channel.
-# The strong column spreads its pairs over the core height.
 proc row_floor {y} {
     expr {$::core_y0 + $::row_height * floor(($y - $::core_y0) / $::row_height + 1e-6)}
 }
-set channels {}
-set banks [dict get $cube_banks u_cube_strong]
-set x [snap $strong_x $site_width]
-for {set k 0} {$k < 4} {incr k} {
-    set lower_y [expr {$core_y0 + $k * $pair_pitch + ($pair_pitch - $pair_height) / 2.0}]
-    set lower_y [expr {$core_y0 + [snap [expr {$lower_y - $core_y0}] $row_height]}]
-    set upper_y [row_floor [expr {$lower_y + $big_height + $channel}]]
-    place_macro -macro_name [[dict get $banks $k] getName] -location [list $x $lower_y] -orientation MX -exact
-    place_macro -macro_name [[dict get $banks [expr {$k + 4}]] getName] -location [list $x $upper_y] -orientation R0 -exact
-    lappend channels [list u_cube_strong $k $x [expr {$lower_y + $big_height}] [expr {$x + $big_width}] $upper_y]
+
+# Stack a column's four pairs down from the core's top edge, backs two rows apart, and return its lowest SRAM's y
+proc stack_column {cube x channel} {
+    set banks [dict get $::cube_banks $cube]
+    set top [expr {$::core_y1 - $::row_height}]
+    for {set k 3} {$k >= 0} {incr k -1} {
+        set upper_y [row_floor [expr {$top - $::big_height}]]
+        set lower_y [row_floor [expr {$upper_y - $channel - $::big_height}]]
+        place_macro -macro_name [[dict get $banks $k] getName] -location [list $x $lower_y] -orientation MX -exact
+        place_macro -macro_name [[dict get $banks [expr {$k + 4}]] getName] -location [list $x $upper_y] -orientation R0 -exact
+        lappend ::channels [list $cube $k $x [expr {$lower_y + $::big_height}] [expr {$x + $::big_width}] $upper_y]
+        set top [expr {$lower_y - $::back_gap_rows * $::row_height}]
+    }
+    if {$lower_y - $::sram_halo < $::core_y0} {
+        error [format "%s: lowest SRAM at %.2f um leaves the core" $cube $lower_y]
+    }
+    return $lower_y
 }
 
-# The weak column stacks its pairs down from the core's top edge, backs two rows apart
-# Its lowest channel then opens above the keep-out, not into the corridor beside it, and the rows freed under
-# the column go to the middle strip's logic.
-set banks [dict get $cube_banks u_cube_weak]
-set x [snap $weak_x $site_width]
-set top [expr {$core_y1 - $row_height}]
-for {set k 3} {$k >= 0} {incr k -1} {
-    set upper_y [row_floor [expr {$top - $big_height}]]
-    set lower_y [row_floor [expr {$upper_y - $weak_channel - $big_height}]]
-    place_macro -macro_name [[dict get $banks $k] getName] -location [list $x $lower_y] -orientation MX -exact
-    place_macro -macro_name [[dict get $banks [expr {$k + 4}]] getName] -location [list $x $upper_y] -orientation R0 -exact
-    lappend channels [list u_cube_weak $k $x [expr {$lower_y + $big_height}] [expr {$x + $big_width}] $upper_y]
-    set top [expr {$lower_y - $back_gap_rows * $row_height}]
-}
+# The strong column gives its channels all the height that its pairs leave
+# Spread over the core height, its pairs stood 31 um apart at their backs, in rows that placement held to 30%,
+# while global routing overflowed its channels east to west.
+set channels {}
+set lower_y [stack_column u_cube_strong [snap $strong_x $site_width] $strong_channel]
+flow_note [format "strong column: %.1f um under its lowest pair" [expr {$lower_y - $sram_halo - $core_y0}]]
+
+# The weak column keeps a band under its lowest pair, which joins the middle strip
+# Its lowest channel then opens above the keep-out, not into the corridor beside it.
+set lower_y [stack_column u_cube_weak [snap $weak_x $site_width] $weak_channel]
 flow_note [format "weak column: band of %.1f um under its lowest pair" [expr {$lower_y - $sram_halo - $core_y0}]]
 foreach item $channels {
     lassign $item cube k x0 y0 x1 y1
@@ -239,21 +239,6 @@ foreach inst $srams {
 
 # Rows stop short of the SRAMs
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
-
-# Thin out the rows between the backs of two pairs
-# These gaps are a few rows high, closed above and below up to Metal4, so a cell deep inside one
-# routes out sideways over hundreds of microns; full ones overflowed global routing.
-# The weak column's backs are too close for rows.
-foreach {cube column_x} [list u_cube_strong $strong_x] {
-    set x [snap $column_x $site_width]
-    for {set k 0} {$k < 3} {incr k} {
-        set upper [dict get $cube_banks $cube [expr {$k + 4}]]
-        set lower [dict get $cube_banks $cube [expr {$k + 1}]]
-        set gap_y0 [expr {[[$upper getBBox] yMax] / double($dbu)}]
-        set gap_y1 [expr {[[$lower getBBox] yMin] / double($dbu)}]
-        create_blockage -region [list $x $gap_y0 [expr {$x + $big_width}] $gap_y1] -max_density $back_gap_density
-    }
-}
 
 # Keep the south-east corner free for the fuse bank
 set keepout [list [expr {$die_width - $keepout_width}] 0.0 $die_width $keepout_height]

@@ -78,13 +78,12 @@ set keepout_height 300.0
 # Routing corridor between the weak column's east mouths and the keep-out
 set keepout_corridor 60.0
 set channel_min 80.0
-set channel_max 110.0
-# The weak column's pairs stack down from the top edge with their backs this many rows apart
+# Both columns stack their pairs down from the top edge with their backs this many rows apart. The strong column
+# gives all the height that its pairs leave to its channels; the weak column keeps a band under its lowest pair.
+set strong_channel 122.3
 set weak_channel 95.9
 set back_gap_rows 2
 set sram_halo 3.0
-# Most cell density, in percent, in the rows between the backs of two pairs
-set back_gap_density 30
 # The west strip carries the ingress's write bus to four channel mouths, about 160 wires across any row
 set west_least_width 70.0
 
