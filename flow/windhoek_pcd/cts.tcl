@@ -102,3 +102,48 @@ dict for {name item} $sram_clocks {
     flow_note "cts: $name clocked from [$target getName], [expr {$level}] levels above its capture registers' leaf"
 }
 flow_note "cts: SRAM clock pins joined ahead of their capture registers' leaves"
+
+# Move each clock buffer whose loads all lie in one fenced strip into that strip, at the centre of its loads
+# The tree's buffers belong to no unit, so the fences kept them out: run route_l1_r18 had 475 leaf buffers of the
+# east strip's registers in the weak channels and 108 of the ingress in the strong channels, and each leaf net
+# crossed a channel mouth. Inside the strip only their parent nets cross it.
+set moves {}
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set group ""
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set load_group [[$load getInst] getGroup]
+            if {$load_group eq "NULL" || [$load_group getRegion] eq "NULL" || ($group ne "" && $load_group ne $group)} {
+                set group NULL
+                break
+            }
+            set group $load_group
+            lassign [[$load getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr loads
+        }
+    }
+    if {$group ne "" && $group ne "NULL" && $loads > 0} {
+        lappend moves [list $inst $group [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
+    }
+}
+foreach move $moves {
+    lassign $move inst group x y
+    $group addInst $inst
+    $inst setLocation $x $y
+}
+flow_note "cts: [llength $moves] clock buffers moved into the fenced strips that they clock"

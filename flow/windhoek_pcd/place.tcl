@@ -60,6 +60,61 @@ if {$strip_fences} {
     fence east_strip $east_units $east_boxes
 }
 
+# Put each cell outside the fences that drives only cells of one fenced strip into that strip, at the centre of
+# its loads
+# These are mostly repair buffers, which belong to no unit, so the fences kept them out of the strips that they
+# serve and they sat in the channels next to the strips (run route_l1_r18: 721 in the weak channels for east
+# strip units, 273 in the strong channels for the ingress). A net through a cell in a channel must use the
+# channel's mouths, while a net between strips can cross the column on Metal5. Moving a buffer to its loads draws
+# its chain along, so repair runs again on the nets that grew. Buffers into scan inputs and port buffers stay,
+# since the chain check follows at most eight buffers from a scan port.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set group ""
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {![$term isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                set group NULL
+                break
+            }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set load_inst [$load getInst]
+                set load_group [$load_inst getGroup]
+                if {$load_group eq "NULL" || [$load_group getRegion] eq "NULL" || ($group ne "" && $load_group ne $group)
+                    || [[$load getMTerm] getName] eq "SCD" || [string match port_buffer_* [$load_inst getName]]} {
+                    set group NULL
+                    break
+                }
+                set group $load_group
+                lassign [$load_inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr loads
+            }
+        }
+        if {$group ne "" && $group ne "NULL" && $loads > 0} {
+            $group addInst $inst
+            $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+            incr joined
+        }
+    }
+    flow_note "place: $joined cells moved into the fenced strips that they drive"
+}
+
 # Buffer every port but the clocks beside its pin
 # Port timing then does not follow the placement, and no long wire hangs on a pin as an antenna. A buffer
 # inside a fenced strip joins that strip's group, so that legalizing does not push it out.
@@ -293,6 +348,9 @@ foreach flop $pin_registers {
 
 # Repair slew, load and fanout, legalize, then repair setup on the legal places
 # Legalizing inside the fences can move cells far, so setup is repaired after it, not before.
+estimate_parasitics -placement
+repair_design
+join_fences
 estimate_parasitics -placement
 repair_design
 detailed_placement
