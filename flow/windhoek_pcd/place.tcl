@@ -338,7 +338,6 @@ lappend pin_registers {*}[buffer_port_pins]
 # Timing-driven placement with the chains in
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 scan_restitch
-scan_enable_retree
 foreach {pattern area} $eco_rooms {
     keep_eco_room $pattern $area
 }

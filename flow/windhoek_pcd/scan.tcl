@@ -386,13 +386,11 @@ proc remove_dead_ties {net} {
 
 # Buffer scan_en as a tree of fanout 8, grouping neighbours by location
 # Each level takes the loads in serpentine order, eight at a time, and drives them from a buffer at their centre.
-proc scan_enable_tree {{root ""}} {
+proc scan_enable_tree {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
-    if {$root eq ""} {
-        set root [port_net scan_en]
-    }
+    set root [port_net scan_en]
     set loads {}
     foreach term [$root getITerms] {
         if {[$term isInputSignal]} {
@@ -436,64 +434,4 @@ proc scan_enable_tree {{root ""}} {
         set band [expr {$band * 3.0}]
         incr level
     }
-}
-
-# Buffer, inverter or delay cell with one input A, as repair puts them on a net
-proc is_repeater {inst} {
-    regexp {^sg13g2_(buf_|inv_|dlygate4sd\d_)\d+$} [[$inst getMaster] getName]
-}
-
-proc output_net {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getNet]
-        }
-    }
-    return NULL
-}
-
-# Build the scan_en tree again on the placed loads, below the port buffer
-# The groups of eight were drawn at the first placement and had spread to 135 um on average (run route_l1_r12).
-proc scan_enable_retree {} {
-    set block [ord::get_db_block]
-
-    # Find the net below the port's buffers
-    set root [port_net scan_en]
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set loads {}
-        foreach term [$root getITerms] {
-            if {[$term isInputSignal]} {
-                lappend loads [$term getInst]
-            }
-        }
-        set load [lindex $loads 0]
-        if {[llength $loads] != 1 || ![is_repeater $load] || [string match scan_en_tree_* [$load getName]]} {
-            break
-        }
-        set root [output_net $load]
-    }
-
-    # Hang every load on the root again and remove the old buffers
-    set buffers {}
-    foreach inst [$block getInsts] {
-        if {[string match scan_en_tree_* [$inst getName]]} {
-            lappend buffers $inst
-        }
-    }
-    foreach inst $buffers {
-        set net [output_net $inst]
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal] && ![string match scan_en_tree_* [[$term getInst] getName]]} {
-                $term disconnect
-                $term connect $root
-            }
-        }
-    }
-    foreach inst $buffers {
-        set net [output_net $inst]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
-    flow_note "scan: [llength $buffers] scan_en tree buffers removed"
-    scan_enable_tree $root
 }
