@@ -65,12 +65,14 @@ if {$strip_fences} {
 # These are mostly repair buffers, which belong to no unit, so the fences kept them out of the strips that they
 # serve and they sat in the channels next to the strips (run route_l1_r18: 721 in the weak channels for east
 # strip units, 273 in the strong channels for the ingress). A net through a cell in a channel must use the
-# channel's mouths, while a net between strips can cross the column on Metal5. Moving a buffer to its loads draws
-# its chain along, so repair runs again on the nets that grew. Buffers into scan inputs and port buffers stay,
-# since the chain check follows at most eight buffers from a scan port.
+# channel's mouths, while a net between strips can cross the column on Metal5. Only cells whose loads are in a
+# strip already and at most fence_join_reach away move, so a buffered net keeps its chain and its driver's wire
+# grows little; repair runs again on the nets that grew. Buffers into scan inputs and port buffers stay, since
+# the chain check follows at most eight buffers from a scan port.
 proc join_fences {} {
     set block [ord::get_db_block]
-    set joined 0
+    set reach [expr {$::fence_join_reach * [$block getDbUnitsPerMicron]}]
+    set moves {}
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
             continue
@@ -106,13 +108,22 @@ proc join_fences {} {
                 incr loads
             }
         }
-        if {$group ne "" && $group ne "NULL" && $loads > 0} {
-            $group addInst $inst
-            $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
-            incr joined
+        if {$group eq "" || $group eq "NULL" || $loads == 0} {
+            continue
+        }
+        set x [expr {$sum_x / $loads}]
+        set y [expr {$sum_y / $loads}]
+        lassign [$inst getLocation] inst_x inst_y
+        if {abs($x - $inst_x) + abs($y - $inst_y) <= $reach} {
+            lappend moves [list $inst $group $x $y]
         }
     }
-    flow_note "place: $joined cells moved into the fenced strips that they drive"
+    foreach move $moves {
+        lassign $move inst group x y
+        $group addInst $inst
+        $inst setLocation $x $y
+    }
+    flow_note "place: [llength $moves] cells moved into the fenced strips that they drive"
 }
 
 # Buffer every port but the clocks beside its pin

@@ -112,6 +112,8 @@ set scan_twins {
 # Placement and timing
 # Fence the west and east strips to their units
 set strip_fences 1
+# Farthest move, in um, of a cell outside the fences into the strip that it drives
+set fence_join_reach 150.0
 set place_density 0.70
 # Port buffers; the clocks have their trees
 set port_buffer_cell sg13g2_buf_4
