@@ -52,7 +52,12 @@ proc mend_round {round} {
     }
     remove_fillers
     global_route -start_incremental -allow_congestion
-    repair_design -slew_margin $::mend_slew_margin
+    # Repair transitions only in a round that finds a miss
+    # With none to mend, the margin still put buffers on the reset tree's long chain, and run route_l1_r32 ended
+    # with recovery into u_lag_weak at -1.682 ns, where it stays at +0.325 ns without them.
+    if {$slews > 0} {
+        repair_design -slew_margin $::mend_slew_margin
+    }
     if {[worst_slack -max -scene slow] < $::mend_setup_margin} {
         repair_timing -setup -setup_margin $::mend_setup_margin
     }
