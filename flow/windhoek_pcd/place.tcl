@@ -365,7 +365,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+# Keep the buffers in the setup repair
+# With buffer removal, the repair of run route_l1_r31 reached +0.347 ns but was taken back whole when timed in
+# full, and left -0.350 ns in u_lag_weak.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 
 # Give the constant inputs local ties, and legalize the ties beside them
