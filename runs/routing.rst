@@ -926,3 +926,273 @@ series found the causes of both (a clock gate moved by the tree builder, and
 scan links and fenced-strip buffers in the channels), so its changes are the
 next step on top of the local ties. F1's acceptance, a second draw with no
 short edge after the tree, is not met.
+
+Seventh series: local ties with the fifth series' changes
+---------------------------------------------------------
+
+The seventh series takes the fifth series' changes (chains stitched again,
+clock gates held during the tree, the strong column stacked from the top edge
+with 122.40 um channels, and moves of 150 um at most into the fenced strips)
+into the flow of the sixth series (local ties, transition repair after global
+routing and mending rounds on sign-off's extraction). In placement the moves
+into the fences come first and the ties are spread last, once the cells are
+legal, and legalized again. The tree stage moves only clock buffers, so every
+tie keeps its place. Both draws were run from the floorplan to the final
+stage on four threads, one run at a time, with the global route and
+routability check of the fifth series after the tree.
+
+The placement and tree logs read::
+
+    draw 1  scan: chains stitched again on the placed flops, links 756 mm before, 518 mm after
+            place: 492 cells moved into the fenced strips that they drive
+            place: 7741 tie, buffer and inverter cells of 7741 constant nets replaced by 5518 ties for 23638 inputs
+            cts: 595 clock buffers moved into the fenced strips that they clock
+    draw 2  scan: chains stitched again on the placed flops, links 757 mm before, 523 mm after
+            place: 457 cells moved into the fenced strips that they drive
+            place: 7902 tie, buffer and inverter cells of 7902 constant nets replaced by 5507 ties for 23638 inputs
+            cts: 599 clock buffers moved into the fenced strips that they clock
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route_l1_r29``
+     - ``route_l1_r30``
+     - ``route_l1_r26``
+     - ``route_l1_r27``
+     - ``route_l1_r31``
+     - ``route_l1_r32``
+   * - Flow
+     - sixth series
+     - sixth series
+     - fifth series
+     - fifth series
+     - seventh series
+     - seventh series
+   * - Draw
+     - 1
+     - 2
+     - 1
+     - 2
+     - 1
+     - 2
+   * - Setup after the tree (ns)
+     - +0.031
+     - -1.263
+     - +0.387
+     - +0.058
+     - +0.159
+     - -0.390
+   * - Hold after the tree (ns)
+     - +0.100
+     - not recorded
+     - +0.100
+     - +0.027
+     - +0.100
+     - +0.100
+   * - Crowded gcells
+     - 7,671
+     - 9,101
+     - 2,300
+     - 8,197
+     - 3,359
+     - 4,754
+   * - Short gcell edges
+     - 370
+     - 1,148
+     - 81
+     - 26
+     - 0
+     - 0
+   * - Violations foretold
+     - 5,632
+     - 12,251
+     - 2,066
+     - 1,969
+     - 872
+     - 1,221
+   * - Detailed routing
+     - 15 min on 8 threads
+     - not run
+     - not run
+     - not run
+     - 7 passes, 2.0 min on 4 threads
+     - 8 passes, 3.7 min on 4 threads
+   * - Markers after the router's mending
+     - 1, and 1 wiring fault
+     -
+     -
+     -
+     - 0, and no wiring fault
+     - 0, and no wiring fault
+   * - Final setup, slow (ns)
+     - +0.061
+     -
+     -
+     -
+     - +0.042
+     - -1.682, and -0.555 with the guarded mending
+   * - Final hold, fast (ns)
+     - +0.038
+     -
+     -
+     -
+     - +0.038
+     - +0.038
+
+Both draws now pass the global route with every gcell edge inside its real
+tracks. The router counts 4,838 and 6,923 edges over the adjusted
+capacity, by 9,429 and 14,331 tracks, all of them with free tracks. The
+tightest areas ask for 129% of what detailed routing fills with ease near
+(835, 1267) um on the first draw, and 132% near (1642, 1354) um, the west
+mouth of weak channel 2, on the second. Detailed routing reached no marker
+on either draw, and the floorplan check (``make check``) passes on both
+placements, at a placed utilization of 66.9 and 67.1%. The scan shift run
+passes on both routed netlists (21,501 flops on the chains, 1,426 to 1,430 a
+clock chain). A draw took 9 to 14 minutes from the floorplan to the GDS on
+four threads.
+
+The first draw closes. The route stage's repair took setup on the global
+routes from -0.682 to +0.069 ns with 683 hold buffers, and the final stage's
+first mending round found nothing to mend::
+
+    final: mending round 1 finds 0 transition misses, setup WNS 0.042 ns (slow), hold WNS 0.038 ns (fast)
+
+The second draw
+~~~~~~~~~~~~~~~
+
+The second draw misses setup on two paths.
+
+- Reset recovery. The core reset leaves ``u_core_reset_sync`` through a
+  chain of 57 buffers to the east strip's flops, 8.6 ns of delay on the
+  worst path. After the tree it missed by 0.390 ns into
+  ``u_whiten_weak.u_coef``. Every mending round of the final stage repaired
+  transitions with its 10% margin although it found no transition miss, and
+  the buffers went onto that chain. The round's setup repair won back the
+  first two rounds' loss, but the third round's repair ended worse than it
+  began and was taken back, so the stage saved -1.682 ns into
+  ``u_lag_weak.done``::
+
+      final: mending round 1 finds 0 transition misses, setup WNS -0.573 ns (slow), hold WNS 0.038 ns (fast)
+      final: mending round 2 finds 0 transition misses, setup WNS -0.591 ns (slow), hold WNS 0.038 ns (fast)
+      final: mending round 3 finds 0 transition misses, setup WNS -0.671 ns (slow), hold WNS 0.038 ns (fast)
+      6_final setup WNS -1.682 ns TNS -27.9 ns (slow), hold WNS 0.038 ns TNS 0.0 ns (fast)
+
+  A round now repairs transitions only when it finds a miss. The final
+  stage run again on the same routed database (``route_l1_r32b``) keeps
+  reset recovery at +0.325 ns. This changes nothing on the first draw, whose
+  first round finds nothing to mend.
+- The recohere multiply. ``u_notch.recohere_coef[17]`` to
+  ``u_recohere.re_2[32]`` runs through 34 cells, nearly all of them logic on
+  short wires. It missed by 0.058 ns after the tree and by 0.766 ns on the
+  global routes, which the route stage's repair brought to -0.373 ns. No
+  mending round could repair it, and it stays at -0.555 ns (TNS -12.5 ns).
+
+The placement's setup repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI holds setup after placement, and ``route_l1_r31`` placed at -0.350 ns
+(``u_lag_weak.beat_single`` to ``u_lag_weak.re_high[21]``), as the fifth
+series' ``route_l1_r26`` had. The placement's setup repair had reached
++0.347 ns by taking out 2,473 buffers, but timed in full it ended worse than
+it began, so it was taken back as a whole. The repair now keeps every buffer.
+Runs ``route_l1_r33`` and ``route_l1_r34`` are the whole flow again with
+that change, on both draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route_l1_r31``
+     - ``route_l1_r33``
+     - ``route_l1_r32b``
+     - ``route_l1_r34``
+   * - Draw
+     - 1
+     - 1
+     - 2
+     - 2
+   * - Setup after placement (ns)
+     - -0.350
+     - +0.348
+     - +0.335
+     - +0.335
+   * - Setup after the tree (ns)
+     - +0.159
+     - +0.325
+     - -0.390
+     - -0.601
+   * - Crowded gcells
+     - 3,359
+     - 3,933
+     - 4,754
+     - 4,689
+   * - Short gcell edges
+     - 0
+     - 4
+     - 0
+     - 0
+   * - Violations foretold
+     - 872
+     - 765
+     - 1,221
+     - 1,432
+   * - Detailed routing
+     - 7 passes, 2.0 min
+     - 8 passes, 2.1 min
+     - 8 passes, 3.7 min
+     - 8 passes, 2.7 min
+   * - Markers after the router's mending
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Mending rounds
+     - 1, nothing to mend
+     - 2 (1 transition miss, 8 cells)
+     - 3 (1 cell)
+     - 3 (2 transition misses, 17 cells)
+   * - Final setup, slow (ns)
+     - +0.042
+     - +0.127
+     - -0.555
+     - -0.409
+   * - Final hold, fast (ns)
+     - +0.038
+     - +0.038
+     - +0.038
+     - +0.045
+
+The first draw now passes every slack check of CI. The second draw misses
+after the tree on reset recovery into ``u_whiten_weak.u_coef`` (-0.601 ns,
+and -1.023 ns on the global routes, which the route stage's repair brought
+to -0.626 ns), and ends at -0.409 ns from ``u_recohere.g_split.carry_re_3[1]`` to the
+notch output word register ``u_word.word[47]``, with reset recovery at
+-0.045 ns. Its tree again has 24 to 30 levels, against 14 to 19 on the first
+draw. On both runs the floorplan check passes on the floorplan, the placed
+and the routed layout (utilization 67.3 and 67.1% placed, 71.1 and 71.0%
+routed), as do the
+revision B site check and the scan shift run on all 21,501 flops. The clock
+report was not run on them.
+
+What is open
+~~~~~~~~~~~~
+
+F1's acceptance, a second draw with no short edge after the tree, is met,
+and both draws route to no marker. The second draw still misses setup, by
+0.409 ns on the recohere output in ``route_l1_r34``. Both of its misses are
+on paths that meet on the first draw: the recohere multiply and the core
+reset, which reaches the east strip through a long buffer chain on
+both draws (on ``route_l1_r31`` it reached the clock gate of
+``u_egress.u_leak`` with 0.042 ns to spare).
+
+The routed floorplan check, the revision B site check and the clock report
+pass on ``route_l1_r31`` and ``route_l1_r32`` (site of 5,708 and 4,248 um2, least loaded leaf
+with 3 and 7 sinks). The second draw's tree is about twice as deep as the
+first's (25 to 32 levels against 13 to 17, and 0.861 ns of skew against
+0.554 ns at the slow corner). The trees of ``route_l1_r29`` and
+``route_l1_r30`` had 32 to 37 and 24 to 32 levels, so the depth varies from
+draw to draw. Sign-off was not run on this flow.

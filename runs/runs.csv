@@ -74,3 +74,8 @@ route_l1_r28,1,global route,-2.080,,,8462 crowded gcells; 561 gcell edges short,
 route_l1_r29,1,final,0.061,0.0,0.038,7671 crowded gcells; 370 gcell edges short,0 router markers after the final stage's mending,,flow of 5390b7d: local ties once the cells are legal; transition repair after global routing; three mending rounds on sign-off's extraction; 15 min detailed routing; whole sign-off in runs/signoff_r29.rst
 route_l1_r30,1,global route,-1.263,,,9101 crowded gcells; 1148 gcell edges short,,,second placement draw of route_l1_r29's flow (PLACE_SEED=2); figures after the tree; routability check foretells 12251 violations; stopped after global routing
 eco_revb_r29,1,eco,-0.210,-3.2,0.038,,0 router markers,,revision B ECO on route_l1_r29: 320 cells added, 41 removed, none moved, 490 nets rerouted; cones held in the freed rows, SELECT 15 and a run of ones; scan and reset runs pass; equivalent (exit 0) in 232 s
+route_l1_r31,1,final,0.042,0.0,0.038,3359 crowded gcells; 0 gcell edges short,0 router markers after mending,,seventh series: flow of 3616dc6 with the fifth series' changes (chains stitched again; clock gates held; strong column stacked with 122.40 um channels; moves of 150 um at most into the fenced strips); first draw; tree stage +0.159 ns; 872 violations foretold; 7 detailed passes in 2.0 min on 4 threads; one mending round with nothing to mend; floorplan checks; revision B site check and scan shift run pass
+route_l1_r32,1,final,-1.682,-27.9,0.038,4754 crowded gcells; 0 gcell edges short,0 router markers after mending,,as route_l1_r31 on the second draw (PLACE_SEED=2); tree stage -0.390 ns on reset recovery; 1221 violations foretold; 8 detailed passes in 3.7 min on 4 threads; three mending rounds with no transition miss put margin buffers on the reset chain (recovery into u_lag_weak -1.682 ns); scan shift run passes
+route_l1_r32b,1,final,-0.555,-12.5,0.038,4754 crowded gcells; 0 gcell edges short,0 router markers after mending,,route_l1_r32's routed database through the final stage again with transitions repaired only in rounds that find a miss; reset recovery +0.325 ns; recohere multiply (u_notch.recohere_coef to u_recohere.re_2) left at -0.555 ns; floorplan checks; revision B site check and scan shift run pass
+route_l1_r33,1,final,0.127,0.0,0.038,3933 crowded gcells; 4 gcell edges short,0 router markers after mending,,as route_l1_r32b's flow with every buffer kept in the placement's setup repair (route_l1_r31's repair was taken back whole); first draw; placement +0.348 ns; tree stage +0.325 ns; 765 violations foretold; 8 detailed passes in 2.1 min on 4 threads; two mending rounds
+route_l1_r34,1,final,-0.409,-2.4,0.045,4689 crowded gcells; 0 gcell edges short,0 router markers after mending,,as route_l1_r33 on the second draw (PLACE_SEED=2); placement +0.335 ns; tree stage -0.601 ns on reset recovery into u_whiten_weak; 1432 violations foretold; 8 detailed passes in 2.7 min on 4 threads; three mending rounds; recohere output (u_recohere.g_split.carry_re_3 to u_word.word[47]) -0.409 ns and reset recovery -0.045 ns
