@@ -182,10 +182,13 @@ who had no part in it.
        Metal5 over the weak SRAMs carried 27% of its tracks in
        ``route_l1_r8`` (``scripts/layer_use.py``), so units may cross the
        column there. The strip densities are restated in the specification.
-     - Runs ``route_l1_r10`` to ``route_l1_r14`` (``runs/routing.rst``).
-       Open: ``route_l1_r12`` routes to one marker, but a second draw
-       (``route_l1_r13``) stops at 22,830, and global routing still leaves
-       1,145 gcell edges short in the channels
+     - Runs ``route_l1_r10`` to ``route_l1_r34`` (``runs/routing.rst``).
+       The chains are stitched again on the placed flops, the clock gates
+       are held during the tree, the strong column's channels are 122.40 um
+       and the buffers of a fenced strip stand inside it; with local ties
+       (row E1) both draws route with no short gcell edge and no marker
+       (``route_l1_r33``, ``route_l1_r34``). Open: the second draw misses
+       setup by 0.409 ns, and that flow's whole sign-off has not been run
    * - F2
      - The flow read the read-back path at +0.420 ns and sign-off at
        -0.044 ns: the flow extracted at nominal capacitance with the

@@ -283,16 +283,16 @@ are built as follows.
      - Strong column
      - Weak column
    * - Pairs
-     - Spread over the core height, 515.03 um apart
+     - Stacked down from the core's top edge, backs 9.00 um apart
      - Stacked down from the core's top edge, backs 9.00 um apart
    * - Channel
-     - 99.72 um
+     - 122.40 um (pair origins 83 rows apart)
      - 95.94 um (pair origins 76 rows apart)
    * - Lowest channel
-     - 217.80 to 317.52 um
+     - 210.24 to 332.64 um
      - 316.08 to 412.02 um
    * - Below the lowest pair
-     - 15 um
+     - 4.6 um, one row
      - a 110.4 um band of rows
 
 Every SRAM pin edge has at least 85.3 um of channel in front of it (the
@@ -301,10 +301,17 @@ top edge at 300 um, so its east mouth faces the east strip and not the 70 um
 corridor beside the keep-out, where the first routed layout (run
 ``route_l1_r8``) left its knot of router markers. The band under the weak
 column and the corridor hold middle-strip cells; the east strip's fence
-starts above the keep-out.
+starts above the keep-out. The strong column gives its channels all the height
+that its pairs leave, since rows between pair backs held almost no cells while
+its channels overflowed (run ``route_l1_r12``). A cell outside the fences that
+drives only cells of one fenced strip, within 150 um of them, and every clock
+buffer of a strip's registers are placed inside that strip, so that their nets
+cross a column on Metal5 and not through a channel mouth (``runs/routing.rst``,
+fifth and seventh series).
 
 The frozen die does not leave the middle strip the 65% of the plan. Once
-placed and repaired, the regions of run ``route_l1_r29`` hold these
+placed and repaired, the regions of run ``route_l1_r29`` (before the strong
+column was restacked) hold these
 densities of their rows (``scripts/check_floorplan.tcl``): west strip 62.3%,
 strong channels 52.5%, middle strip 91.4%, band under the weak column 92.2%,
 corridor 43.9%, weak channels 55.4% and east strip 43.3%. That run routes to
