@@ -20,3 +20,6 @@ PNR_HOOKS = tools/hooks
 # Equivalence of a netlist with the RTL
 EQUIV = eqcheck
 EQUIV_RUN = $(EQUIV) --config
+
+# Gcell edges short of free tracks, read off the route stage's log of the place-and-route tool
+ROUTE_SHORT = sh tools/route_short.sh
