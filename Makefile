@@ -115,8 +115,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/merge_gds.py
 	@grep "merge_gds:" $(BUILD)/logs/gds.log | tail -1
 
 # The whole sign-off, and the project's own checks of the routed layout
-signoff: final gds check-routed check-eco-site scan scan-test xreset xreset-netlist clock-report-routed
-	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt signoff/pending
+signoff: final gds $(BUILD)/reports/6_route_short.txt check-routed check-eco-site scan scan-test xreset xreset-netlist clock-report-routed
+	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt $(BUILD)/reports/6_route_short.txt signoff/pending
 	python3 scripts/check_slack.py $(BUILD)/reports/6_final_figures.txt signoff/pending
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)
 
@@ -242,18 +242,25 @@ ci-revb:
 	$(MAKE) --no-print-directory revb-unit revb-unit-test revb-rtl $(REVB_BENCH_FILE) BENCH_THREADS=4
 	signoff run signoff/$(TOP)_revb.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)_revb/signoff_front
 
-ci-flow: final gds check-test check check-routed check-eco-site check-eco-site-test early equiv check-slack-test \
+ci-flow: final gds $(BUILD)/reports/6_route_short.txt check-test check check-routed check-eco-site check-eco-site-test early equiv check-slack-test \
 		check-route-test scan scan-test xreset xreset-test
 	python3 scripts/check_slack.py $(BUILD)/reports/4_place_figures.txt signoff/pending setup
 	python3 scripts/check_slack.py $(BUILD)/reports/5_cts_figures.txt signoff/pending
-	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt signoff/pending
+	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt $(BUILD)/reports/6_route_short.txt signoff/pending
 	python3 scripts/check_slack.py $(BUILD)/reports/6_final_figures.txt signoff/pending
 
-# The routing check must fail on a stage that leaves router markers
+# Gcell edges short of free tracks in the route stage's global routes, read off its log
+$(BUILD)/reports/6_route_short.txt: $(BUILD)/6_route.odb
+	$(ROUTE_SHORT) $(BUILD)/logs/6_route.log 6_route > $@.new
+	@mv $@.new $@
+
+# The routing check must fail on a stage that leaves router markers, and on one whose global route leaves short edges
 check-route-test:
-	@if python3 scripts/check_route.py tests/cases/route_bad/6_route_counts.txt /dev/null > /dev/null; then \
-		echo "check_route passed router markers"; exit 1; fi
-	@echo "check_route fails on the bad counts, as it must"
+	@if python3 scripts/check_route.py tests/cases/route_bad/6_route_counts.txt tests/cases/route_bad/6_route_short.txt \
+		/dev/null > /dev/null; then echo "check_route passed router markers"; exit 1; fi
+	@if python3 scripts/check_route.py tests/cases/route_short_bad/6_route_counts.txt \
+		tests/cases/route_short_bad/6_route_short.txt /dev/null > /dev/null; then echo "check_route passed short edges"; exit 1; fi
+	@echo "check_route fails on the bad counts and on the short edges, as it must"
 
 # The slack check must fail on a stage that misses setup
 check-slack-test:
