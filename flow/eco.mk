@@ -6,10 +6,13 @@ ECO_RTL_FILES ?= $(REVB_BUILD)/rtl/files.f
 ECO_START = $(BUILD)/6_final.odb
 ECO_NETLIST = $(REVB_BUILD)/6_eco.v
 ECO_TREE = $(REVB_BUILD)/tree
+ECO_SIGNOFF_CONFIG = signoff/$(TOP)_revb.toml
+# The new flop, as sign-off's frozen check prints it; the removed cells follow it under [frozen] except
+ECO_FROZEN_KEEP = --keep 'u_regs.round$$_DFFE_PP0P_'
 ECO_FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(REVB_BUILD) FLOW_TOOL_STEPS=$(PNR_HOOKS)
 ECO_RTL_SOURCES = $(if $(wildcard $(ECO_RTL_FILES)),$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(ECO_RTL_FILES) | grep -v -e '^[+-]' -e '^[[:space:]]*$$'))
 
-.PHONY: eco eco-synth eco-scan eco-xreset eco-equiv
+.PHONY: eco eco-synth eco-scan eco-xreset eco-equiv eco-except
 
 # A copy of the checkout whose rtl/files.f lists the revision B RTL, for the scripts and recipes that read rtl/files.f
 $(ECO_TREE)/rtl/files.f: $(ECO_RTL_FILES)
@@ -42,7 +45,7 @@ $(REVB_BUILD)/eco_patch.tcl: $(BUILD)/1_synth.v $(REVB_BUILD)/1_synth.v $(BUILD)
 # The ECO stage: new cones, placement of the new cells alone, routing of the changed nets
 $(REVB_BUILD)/6_eco.odb: $(ECO_START) $(REVB_BUILD)/eco_patch.tcl flow/$(TOP)/setup.tcl flow/lib/common.tcl \
 		constraints/$(TOP)_func.sdc flow/lib/eco.tcl flow/$(TOP)/eco.tcl $(PNR_HOOKS)/route_limited.tcl \
-		$(PNR_HOOKS)/extract_wires.tcl $(PNR_HOOKS)/eco_resize.tcl $(PNR_HOOKS)/eco_rebuffer.tcl flow/lib/parasitics.tcl
+		$(PNR_HOOKS)/extract_wires.tcl $(PNR_HOOKS)/eco_rebuffer.tcl flow/lib/parasitics.tcl
 	@mkdir -p $(REVB_BUILD)/logs
 	$(ECO_FLOW_ENV) ECO_START=$(ECO_START) ECO_PATCH=$(REVB_BUILD)/eco_patch.tcl \
 		$(PNR_RUN) -log $(REVB_BUILD)/logs/6_eco.log flow/lib/eco.tcl > /dev/null
@@ -60,6 +63,11 @@ eco: $(REVB_BUILD)/6_eco.gds $(REVB_BUILD)/6_eco.v
 	@grep -E '^(registers|cells|nets|router|run)' $(REVB_BUILD)/reports/6_eco_changes.txt
 	@awk '/^cells added or moved/ { found = 1; if ($$5 > $$8 + 0) { print "eco: FAIL " $$5 " cells added or moved, more than " $$8 + 0; exit 1 } } \
 		END { if (!found) { print "eco: FAIL no count of cells added or moved"; exit 1 } }' $(REVB_BUILD)/reports/6_eco_changes.txt
+	python3 scripts/eco_frozen_except.py $(REVB_BUILD)/reports/6_eco_changes.txt $(ECO_SIGNOFF_CONFIG) $(ECO_FROZEN_KEEP)
+
+# Rewrite the [frozen] except line of revision B's configuration from the ECO's change report
+eco-except: $(REVB_BUILD)/6_eco.odb
+	python3 scripts/eco_frozen_except.py $(REVB_BUILD)/reports/6_eco_changes.txt $(ECO_SIGNOFF_CONFIG) $(ECO_FROZEN_KEEP) --write
 
 # Scan shift through every chain of the revision B netlist
 eco-scan: $(ECO_NETLIST)

@@ -257,6 +257,155 @@ proc eco_unlock {locked} {
     }
 }
 
+# Size cells along the worst setup path, one cell a round, while that gains
+# Each round tries every larger drive (up to max_drive) of each cell of the worst path that the list names,
+# on the parasitics that the database holds, keeps the one swap that gains most, and stops when none gains
+# a picosecond or the slack reaches the margin. Registers and cells on a clock net are never sized. A cell
+# of the layout (one that in_place names) takes a larger drive only where the free span of its row around
+# it holds the new width, so that it stays where it is or slides within that span; a new cell may be
+# legalized anywhere.
+proc eco_size_on_paths {names in_place margin max_drive} {
+    set block [ord::get_db_block]
+    set allowed {}
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set on_clock 0
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+                set on_clock 1
+            }
+        }
+        if {!$on_clock} {
+            # The timer prints names without the database's escapes
+            dict set allowed [string map {\\ {}} $name] $inst
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+    }
+    set fixed {}
+    foreach name $in_place {
+        dict set fixed [string map {\\ {}} $name] 1
+    }
+
+    # Occupied spans of each row around the cells, fill excluded (the stage took the fill out)
+    set rows {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+            continue
+        }
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+
+    set sized 0
+    for {set round 0} {$round < 1000} {incr round} {
+        set wns [worst_slack -max -scene slow]
+        if {$wns >= $margin} {
+            break
+        }
+        set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+        set best ""
+        set best_wns $wns
+        foreach point [get_property $path points] {
+            set inst [[get_property $point pin] instance]
+            if {$inst eq "NULL" || $inst eq ""} {
+                continue
+            }
+            set name [get_full_name $inst]
+            if {![dict exists $allowed $name]} {
+                continue
+            }
+            set dbinst [dict get $allowed $name]
+            set master [[$dbinst getMaster] getName]
+            if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+                continue
+            }
+
+            # Free span of the row around a cell of the layout
+            set span ""
+            if {[dict exists $fixed $name]} {
+                set box [$dbinst getBBox]
+                set left -1e12
+                set right 1e12
+                foreach occupied [dict get $rows [$box yMin]] {
+                    lassign $occupied a b other
+                    if {$other eq [$dbinst getName]} {
+                        continue
+                    }
+                    if {$b <= [$box xMin]} {
+                        set left [expr {max($left, $b)}]
+                    } elseif {$a >= [$box xMax]} {
+                        set right [expr {min($right, $a)}]
+                    } else {
+                        set left 1e12
+                    }
+                }
+                set span [list $left $right]
+            }
+
+            set candidates {}
+            foreach cell [get_lib_cells -quiet */${base}_*] {
+                dict set candidates [get_name $cell] 1
+            }
+            foreach candidate [lsort -dictionary [dict keys $candidates]] {
+                if {![regexp "^${base}_(\[0-9\]+)\$" $candidate -> size] || $size <= $drive || $size > $max_drive} {
+                    continue
+                }
+                if {$span ne ""} {
+                    set width [[[ord::get_db] findMaster $candidate] getWidth]
+                    if {[lindex $span 1] - [lindex $span 0] < $width} {
+                        continue
+                    }
+                }
+                replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+                set trial [worst_slack -max -scene slow]
+                if {$trial > $best_wns + 0.001} {
+                    set best_wns $trial
+                    set best [list $inst $candidate $dbinst $span]
+                }
+                replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best inst candidate dbinst span
+        replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+        incr sized
+
+        # Slide a cell of the layout left within its span where the new width passes its right end
+        if {$span ne ""} {
+            set box [$dbinst getBBox]
+            lassign [$dbinst getLocation] x y
+            set over [expr {[$box xMax] - [lindex $span 1]}]
+            if {$over > 0} {
+                $dbinst setLocation [expr {$x - $over}] $y
+                set box [$dbinst getBBox]
+            }
+            set kept {}
+            foreach occupied [dict get $rows [$box yMin]] {
+                if {[lindex $occupied 2] ne [$dbinst getName]} {
+                    lappend kept $occupied
+                }
+            }
+            lappend kept [list [$box xMin] [$box xMax] [$dbinst getName]]
+            dict set rows [$box yMin] $kept
+        }
+    }
+    flow_note "eco: $sized cells sized along the worst path"
+    return $sized
+}
+
 # Open the routed database of the frozen design
 flow_note "opening $eco_start"
 set ::clock_tree_built 1
@@ -577,23 +726,60 @@ dict for {corner spef} [extract_corner_spefs $build_dir/${eco_stage}_repair {slo
 flow_note [format "eco: before repair setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
     [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
 
-# Repair setup on the new cells alone
-# Every cell that the ECO did not make is held dont_touch and locked for the repair, since the repair's own
-# legalization otherwise moves neighbours of a resized cell. Buffers are tried only where sizing leaves the
-# paths short, and they count against the limit on cells added or moved.
+# Repair setup on the new cells, and size the layout's gates on the new cones' failing paths
+# Every other cell is held dont_touch and locked for the repair, since the repair's own legalization
+# otherwise moves neighbours of a resized cell. Buffers are tried only where sizing leaves the paths short,
+# and they count against the limit on cells added or moved. The layout's gates that the new cones read
+# (the kept sum bits) and drive (the word register's input gates) were sized for revision A's loads; the
+# block may let the repair size those that lie on a path short of eco_start_cell_slack, registers and the
+# clock tree aside. A resized gate that no longer fits its place is legalized to the nearest free one,
+# and counts as moved.
+set start_sized {}
+if {$eco_size_start_cells} {
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 3 \
+            -slack_max $eco_start_cell_slack -sort_by_slack] {
+        foreach point [get_property $path points] {
+            set inst [[get_property $point pin] instance]
+            if {$inst eq "NULL" || $inst eq ""} {
+                continue
+            }
+            set dbinst [$block findInst [get_full_name $inst]]
+            if {$dbinst eq "NULL" || [dict exists $eco_new_cells [$dbinst getName]] || [[$dbinst getMaster] isSequential]
+                    || [[$dbinst getMaster] isBlock] || [$dbinst isDoNotTouch]} {
+                continue
+            }
+            set on_clock 0
+            foreach term [$dbinst getITerms] {
+                if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+                    set on_clock 1
+                }
+            }
+            if {!$on_clock} {
+                dict set start_sized [$dbinst getName] $dbinst
+            }
+        }
+    }
+    flow_note "eco: [dict size $start_sized] gates of the layout on paths short of $eco_start_cell_slack ns may be sized"
+}
 set locked [eco_lock]
+foreach inst [dict values $start_sized] {
+    $inst setPlacementStatus PLACED
+}
 set held {}
 foreach inst [$block getInsts] {
-    if {![dict exists $eco_new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {![dict exists $eco_new_cells [$inst getName]] && ![dict exists $start_sized [$inst getName]] &&
+            ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held $inst
     }
 }
 set before_repair [eco_snapshot]
-global_route -start_incremental -allow_congestion
-tool_step eco_resize
+# Size along the worst path, on the extracted parasitics alone
+eco_size_on_paths [concat [dict keys $eco_new_cells] [dict keys $start_sized]] [dict keys $start_sized] \
+    $eco_setup_margin $eco_size_max_drive
 set repair_slack [worst_slack -max -scene slow]
-flow_note [format "eco: after sizing setup WNS %.3f ns (slow)" $repair_slack]
+flow_note [format "eco: after sizing along the worst path setup WNS %.3f ns (slow)" $repair_slack]
+global_route -start_incremental -allow_congestion
 if {$repair_slack < $eco_setup_margin} {
     tool_step eco_rebuffer
     flow_note [format "eco: after buffering setup WNS %.3f ns (slow)" [worst_slack -max -scene slow]]
@@ -611,15 +797,29 @@ if {$total > $eco_cell_limit} {
     error "eco: the repair takes the stage to $total cells added or moved, over $eco_cell_limit"
 }
 
-# Legalize the repaired cells with every unchanged cell still locked
+# Legalize the repaired cells with every unchanged cell still locked, the layout's gates that kept their size too
+set resized_now [dict get [eco_changes $before_repair] resized]
+foreach inst [dict values $start_sized] {
+    if {[lsearch -exact $resized_now [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 detailed_placement
+foreach inst [dict values $start_sized] {
+    $inst setPlacementStatus PLACED
+}
 eco_unlock $locked
 global_connect
 set repair [eco_changes $before_repair]
 set repaired [lsort -unique [concat {*}[dict values $repair]]]
 foreach name $repaired {
-    if {![dict exists $eco_new_cells $name]} {
+    if {![dict exists $eco_new_cells $name] && ![dict exists $start_sized $name]} {
         error "eco: the repair changed $name, which the ECO did not make"
+    }
+}
+foreach name [dict get $repair moved] {
+    if {[dict exists $start_sized $name] && [lsearch -exact [dict get $repair resized] $name] < 0} {
+        error "eco: legalization moved $name of the layout, which the repair did not size"
     }
 }
 flow_note "eco: repair [llength [dict get $repair added]] cells added, [llength [dict get $repair removed]] removed,\

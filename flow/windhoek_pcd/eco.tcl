@@ -30,6 +30,14 @@ set eco_route_time_limit 900
 # Setup repair of the new cells at the slow corner, with a little in hand for the fill that follows
 set eco_setup_margin 0.05
 
+# The repair may also size the layout's gates on paths short of this slack (ns): the kept sum bits of the
+# recohere adder and the word register's input gates, whose single drives were sized for revision A's loads.
+# On route_l1_r33 sizing 19 of them took the ECO from -0.76 to -0.22 ns before routing.
+set eco_size_start_cells 1
+set eco_start_cell_slack 0.1
+# Largest drive that the sizing along the worst path may give a cell
+set eco_size_max_drive 8
+
 # Antennas and fill as in the routing stage
 set eco_antenna_cell sg13g2_antennanp
 set eco_antenna_margin 10
