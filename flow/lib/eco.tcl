@@ -774,6 +774,18 @@ foreach inst [$block getInsts] {
     }
 }
 set before_repair [eco_snapshot]
+# Buffer the new nets that break the transition or fanout limits: the new flop's read-back crosses the die,
+# and operand registers that already drove eight loads take the new cones' as well
+if {$eco_repair_design} {
+    repair_design -slew_margin $eco_slew_margin
+    set buffered {}
+    foreach name [dict get [eco_changes $before_repair] added] {
+        dict set eco_new_cells $name [$block findInst $name]
+        lappend buffered $name
+    }
+    flow_note [format "eco: %d buffers for transitions and fanout, setup WNS %.3f ns (slow)" [llength $buffered] \
+        [worst_slack -max -scene slow]]
+}
 # Size along the worst path, on the extracted parasitics alone
 eco_size_on_paths [concat [dict keys $eco_new_cells] [dict keys $start_sized]] [dict keys $start_sized] \
     $eco_setup_margin $eco_size_max_drive

@@ -38,6 +38,10 @@ set eco_start_cell_slack 0.1
 # Largest drive that the sizing along the worst path may give a cell
 set eco_size_max_drive 8
 
+# Transition and fanout repair of the new nets, with a fifth of the limit in hand for the routed wires
+set eco_repair_design 1
+set eco_slew_margin 20
+
 # Antennas and fill as in the routing stage
 set eco_antenna_cell sg13g2_antennanp
 set eco_antenna_margin 10
