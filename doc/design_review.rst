@@ -7,7 +7,8 @@ with a failing case. The table keeps the result and names the test or run
 that covers each finding. Bench runs are the ``+test=`` runs of
 ``tb/windhoek_pcd_tb.sv``. Findings O, L and B are from that review; R1 to
 R4 are from a second review of the RTL against the plan. F1 to F8 come from a
-reading of the first routed layout (run ``route_l1_r8``) and its sign-off, and
+reading of the first routed layout (run ``route_l1_r8``) and its sign-off, E1
+and E2 from the runs that closed it and revision B's ECO, and
 P1 to P5 from a review of the plan as those findings changed it, by a reviewer
 who had no part in it.
 
@@ -187,8 +188,10 @@ who had no part in it.
        are held during the tree, the strong column's channels are 122.40 um
        and the buffers of a fenced strip stand inside it; with local ties
        (row E1) both draws route with no short gcell edge and no marker
-       (``route_l1_r33``, ``route_l1_r34``). Open: the second draw misses
-       setup by 0.409 ns, and that flow's whole sign-off has not been run
+       (``route_l1_r33``, ``route_l1_r34``), and ``route_l1_r33`` is signed
+       off (``runs/signoff_r33.rst``). The routing check judges short edges,
+       markers and wiring faults. Weakness left: the second draw misses
+       setup by 0.409 ns on the recohere output
    * - F2
      - The flow read the read-back path at +0.420 ns and sign-off at
        -0.044 ns: the flow extracted at nominal capacitance with the
@@ -257,6 +260,20 @@ who had no part in it.
        sign-off's extraction in up to three rounds.
      - ``runs/electrical.rst``: no pin over the limit on ``route_l1_r29``,
        setup +0.153 ns, hold +0.034 ns
+   * - E2
+     - Revision B's ECO on the closing layout misses setup: the word
+       register's flops spread over 205 x 110 um there (136 x 95 um on
+       ``route_l1_r29``), the new cones read revision A's single-drive ripple
+       adder and drive its register input gates, and the place around the
+       register is 95% full, so the layout's gates cannot take larger drives
+       in place.
+     - serious
+     - The ECO stage repairs transitions and fanout of the new nets, and sizes
+       along the worst path both its own cells and the layout's gates that fit
+       their row's free span. Open: setup -0.583 ns in sign-off after three
+       repairs in the stage and a rebuild of the I cones (``runs/eco_revb.rst``).
+     - ``signoff/pending`` (``windhoek_pcd_revb:slack``); revision B's whole
+       sign-off (``runs/signoff_revb_r33.rst``)
    * - P1
      - Synthesis dropped recohere sum bits 4:0 and 23:21, since revision A
        reads bits 20:5 only; trial patches of revision B then rebuilt both

@@ -9,7 +9,8 @@ TopMetal2 straps that cross it. This guide gives what
 you need to place, connect, power and time it. ``interface.rst`` gives the
 behaviour at the ports and registers, and ``spec.rst`` the design.
 
-Figures taken from a layout come from run ``route_l1_r29``. Coordinates are
+Figures taken from a layout come from run ``route_l1_r33``, the closing layout
+of revision A; revision B keeps every pin, strap and clock of it. Coordinates are
 in um from the die's lower-left corner.
 
 Pins
@@ -27,18 +28,18 @@ Both count from the mean clock arrival at the block's registers, with a
    * - Edge
      - Pins
      - Layer
-     - Span (run ``route_l1_r29``)
+     - Span (run ``route_l1_r33``)
      - Clock
      - Budget in / out (func)
    * - West (x = 0)
      - ``in_valid``, ``in_ready``, ``in_first``, ``in_data[31:0]``,
        ``in_tag[15:0]``
      - Metal3
-     - y = 421.26 to 1,581.30
+     - y = 418.74 to 1,637.58
      - ``clk``
      - 3.1 ns / 3.1 ns
    * - West (x = 0)
-     - ``clk`` (y = 1,126.86), ``rst_n`` (y = 1,081.50)
+     - ``clk`` (y = 1,123.50), ``rst_n`` (y = 1,040.34)
      - Metal3
      - 
      - 
@@ -48,11 +49,11 @@ Both count from the mean clock arrival at the block's registers, with a
        ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``,
        ``apb_slverr``
      - Metal2
-     - x = 880.80 to 1,347.36
+     - x = 880.80 to 1,344.48
      - ``pclk``
      - 11 ns / 11 ns
    * - North (y = 2,082.78)
-     - ``pclk`` (x = 1,251.36), ``presetn`` (x = 1,126.56)
+     - ``pclk`` (x = 1,256.16), ``presetn`` (x = 1,122.72)
      - Metal2
      - 
      - 
@@ -60,7 +61,7 @@ Both count from the mean clock arrival at the block's registers, with a
    * - East (x = 2,912.16)
      - ``rec_valid``, ``rec_ready``, ``rec_data[95:0]``
      - Metal3
-     - y = 320.46 to 401.94
+     - y = 320.46 to 513.66
      - ``clk``
      - 3.85 ns / 3.85 ns
    * - South (y = 0)
@@ -138,10 +139,10 @@ tester controls reset during scan. In functional use both ports must be low.
 
    * - Chains
      - Clock
-     - Flops per chain (run ``route_l1_r29``)
+     - Flops per chain (run ``route_l1_r33``)
    * - 0 to 14
      - ``clk``
-     - 1,427 in chains 0, 5 and 10, 1,428 in the others
+     - 1,426 to 1,430 (1,428 in nine of them)
    * - 15
      - ``pclk``
      - 84

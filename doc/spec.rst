@@ -310,12 +310,13 @@ cross a column on Metal5 and not through a channel mouth (``runs/routing.rst``,
 fifth and seventh series).
 
 The frozen die does not leave the middle strip the 65% of the plan. Once
-placed and repaired, the regions of run ``route_l1_r29`` (before the strong
-column was restacked) hold these
-densities of their rows (``scripts/check_floorplan.tcl``): west strip 62.3%,
-strong channels 52.5%, middle strip 91.4%, band under the weak column 92.2%,
-corridor 43.9%, weak channels 55.4% and east strip 43.3%. That run routes to
-no router marker, so the middle strip is taken at about 91% of its rows.
+placed, repaired and routed, the regions of run ``route_l1_r33``, the closing
+layout of revision A, hold these densities of their rows
+(``scripts/check_floorplan.tcl``, fill excluded): west strip 71.1%, strong
+channels 61.2%, middle strip 94.4%, band under the weak column 95.4%,
+corridor 51.8%, weak channels 62.9% and east strip 45.6%; the core as a whole
+is at 71.1%. That layout routes with no gcell edge short of free tracks and
+no router marker, so the middle strip is taken at about 94% of its rows.
 Every group of up to 8 unused reset pins has a tie cell beside it (5,561 in
 all), since one tie net buffered across the die crowded the channels and
 broke the transition limit. An
@@ -334,6 +335,50 @@ The power grid has Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal
 straps that stop at the keep-out, and Metal5 straps over each SRAM crossing
 its Metal4 supply pins. The TopMetal2 straps are the block's supply pins.
 Signals use Metal1 to Metal5.
+
+Clock tree
+----------
+
+The closing layout (run ``route_l1_r33``) has one tree for ``clk`` from the
+port on the west edge and one for ``pclk`` from the north edge, built with
+at most 8 sinks a buffer, the Liberty's fanout limit. The clock gates of the
+configuration tables are held in place while the tree is built. Figures of
+the routed wires, extracted as sign-off does (``make clock-report-routed``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``: 21,417 sinks, 14 to 19 levels; insertion (ns)
+     - 2.621 to 3.160
+     - 1.645 to 1.999
+     - 1.097 to 1.371
+   * - ``clk``: skew (ns)
+     - 0.539
+     - 0.355
+     - 0.273
+   * - ``clk``: clock-pin slew (ps), limit 150 at typical
+     - 110.7
+     - 69.0
+     - 45.4
+   * - SRAM clock lead over its bank registers (ns)
+     - 0.389 to 0.795
+     - 0.221 to 0.508
+     - 0.126 to 0.327
+   * - ``pclk``: 84 sinks, 3 levels; insertion (ns) and skew (ps)
+     - 0.549 to 0.561, 13
+     - 0.341 to 0.350, 8
+     - 0.224 to 0.230, 6
+
+The SRAM clocks lead their bank registers at every corner and never lag, so
+the SRAMs' input hold is met with the lead and delay cells. The lead runs
+above the 0.3 ns aimed at: it shortens the capture flops' setup by the same
+amount, and sign-off's setup on the read path passes with it. The tree
+builder spends skew on timing; the port registers stay within 0.5 ns of
+their mean clock arrival, which sign-off's clocks check holds.
 
 Revision B
 ----------
@@ -354,6 +399,11 @@ gates and one flop, all 64 flops on scan chains, and at least one clock leaf
 of the register with fewer than 8 sinks, which the new flop joins. The
 placement holds the room with two hard blockages just above and below the
 register, and two beside ``CTRL.enable``, sized for about 250 cells at 70%
-density; the ECO stage removes them. On run ``route_l1_r29`` 5,468 um2 are
-free within 20 um of the register, and the least loaded of its 13 clock
-leaves has 4 sinks (``runs/eco_revb.rst`` has the ECO runs).
+density; the ECO stage removes them. On run ``route_l1_r33`` 5,764 um2 are
+free within 20 um of the register, and the least loaded of its 20 clock
+leaves has 4 sinks. The 1,500 um2 that the check asks was set for the first
+rounding of about 130 gates; the carry-select rounding that revision B now
+uses takes 317 gates and 30 repair buffers (2,555 um2 of cone cells in the
+ECO of ``route_l1_r33``), which the room holds (``runs/eco_revb.rst``). The
+register's 64 flops spread over 205 x 110 um in that layout, and the wires
+from the freed rows to them are part of revision B's setup miss.

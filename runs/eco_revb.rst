@@ -262,3 +262,111 @@ with every unchanged cell held) cleared both with 23 buffers, but its buffers
 took the I carry path to -0.491 ns, so it was left out. The 41 removed cells
 need an entry in ``[frozen] except`` for each, or the ECO must keep the dead
 gates. The whole sign-off of revision B has not been run.
+
+Revision B ECO on route_l1_r33 (eco_revb_r33)
+=============================================
+
+``make eco`` applied revision B to the routed database of run
+``route_l1_r33`` (the closing layout of revision A, ``runs/signoff_r33.rst``)
+on 8 threads, with the ECO stage of commit ``f79aecb``. The patch and the cone
+planner are those of ``eco_revb_r29``. The word register's 64 flops spread over
+205 x 110 um in this layout (136 x 95 um in ``route_l1_r29``), and the two
+freed rows that hold the cones are 202 um long.
+
+Changes
+-------
+
+::
+
+    registers changed      68
+    gate inputs moved      67
+    cells added            348 (317 cone cells, the new flop, 30 buffers of the repair)
+    cells removed          37 (old cone gates and repair buffers)
+    cells resized          3 gates of the layout, in place (and 16 new cells)
+    cells moved            1 gate of the layout, slid within the free span of its row
+    cells added or moved   349, against 400
+    nets rerouted          537
+    router markers         0
+    run time               202 s
+
+The new flop ``u_regs.round`` hangs on clock leaf ``clknet_leaf_1960_clk``
+and sits ahead of ``u_notch.g_stream[0].u_word.word[63]`` on that flop's scan
+chain. ``signoff/windhoek_pcd_revb.toml`` excepts it and the 38 removed or
+slid cells under ``[frozen]`` (``make eco-except`` writes the line from the
+change report, and ``make eco`` fails while the two differ).
+
+Repairs tried on this layout
+----------------------------
+
+The ECO as committed for ``eco_revb_r29`` missed setup by 0.764 ns here. On
+the worst path (``carry_re_3[0]`` to ``word[41]``) the new cones read the
+layout's kept sum bit through a 26-gate ripple of single drives
+(``u_word._0589_`` to ``_1054_``, then ``remap25254``), and their last gate
+drives the layout's input gate of the register (``u_word._1088_``), which
+stands 134 um from its flop. The ECO could size only its own cells. Each
+attempt below was run through the whole stage (rerouting included) and judged
+by the stage's own timing on its extraction (slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Setup WNS
+     - TNS
+     - Added or moved
+   * - As committed for ``eco_revb_r29`` (new cells sized by ``repair_timing``)
+     - -0.764 ns
+     - -17.3 ns
+     - 318
+   * - ``repair_timing`` may also size the layout's gates on the failing paths
+     - -0.934 ns
+     - -19.6 ns
+     - 322
+   * - Own sizing along the worst path, the legalizer free to move the layout's
+       resized gates (18 moved, their nets rerouted longer)
+     - -1.563 ns
+     - -43.4 ns
+     - 336
+   * - Own sizing, the layout's gates only where their row's free span holds
+       the larger cell
+     - -0.759 ns
+     - -15.9 ns
+     - 319
+   * - And the I cones built anew up to the register pins (48 more cells),
+       not kept
+     - -0.775 ns
+     - -15.6 ns
+     - 366
+   * - And a transition and fanout repair of the new nets first (committed)
+     - -0.739 ns
+     - -16.1 ns
+     - 349
+
+An analysis on the routed ECO, with the layout's gates sized freely and no
+legalization, reached -0.303 ns (30 cells): the rest is the carry select's
+cells that the kit has in one drive only (``xor2``, ``a22oi``, ``a221oi``,
+``o21ai``) and their wires. The place around the word register is 95% full,
+so only 3 of the 165 layout gates on the failing paths could take a larger
+drive in place. ``repair_timing``'s sizing stopped after 10 cells: it prices
+area against the whole block (``tools/README.rst``).
+
+Checks
+------
+
+Sign-off's front on this ECO (``signoff run signoff/windhoek_pcd_revb.toml
+-j 4 --only slack,electrical,frozen``)::
+
+    PASS  frozen       7 of 7 items passed, 281 s
+            note: placement: frozen.except allows 38 changes
+            note: clock_tree: frozen.except allows 1 changes
+    FAIL  electrical   19 of 20 items passed, 625 s
+            fail pending/*: nothing fails under the pending row windhoek_pcd_revb:electrical: remove the row
+    OPEN  slack        38 of 39 items passed, 627 s
+            fail setup/func/slow_1p08V_125C: -0.58336 ns (at least 0),
+            u_notch.g_stream[0].u_stream.u_recohere.g_split.carry_re_3[0]$_DFF_P_/Q to
+            u_notch.g_stream[0].u_word.word[41]$_DFFE_PP_/D; 38 of 44305 endpoints miss, by 9.94 ns in all
+
+Every electrical item passed; the one failure asked for the pending row to go,
+and it went. Before the transition repair the same front failed electrical on 29 pins
+(worst 1.77 ns, the new flop's read-back across the die) and two recohere
+operand registers with 9 loads.

@@ -1196,3 +1196,36 @@ first's (25 to 32 levels against 13 to 17, and 0.861 ns of skew against
 0.554 ns at the slow corner). The trees of ``route_l1_r29`` and
 ``route_l1_r30`` had 32 to 37 and 24 to 32 levels, so the depth varies from
 draw to draw. Sign-off was not run on this flow.
+
+The closing layout
+~~~~~~~~~~~~~~~~~~
+
+``route_l1_r33`` was built again from commit ``0e0a954`` on the Makefile's 8
+threads (``make ci-flow THREADS=8`` in a build folder of its own): the same
+figures at every stage (placement +0.348 ns, tree +0.325 ns, final +0.127 ns
+and +0.038 ns, 3,933 crowded gcells, 0 markers, 0 wiring faults), and this
+build is the one that was signed off (``runs/signoff_r33.rst``). The router's
+own verdict on both global routes of its route stage is that every gcell edge
+keeps free tracks (0 short edges). The 4 short edges in the table above came
+from the routability check, which routes a copy of the layout; the router
+reports a count only once edges run out.
+
+The routing check (``scripts/check_route.py``) now judges what F1 asks: gcell
+edges short of free tracks in the route stage's two global routes, router
+markers and wiring faults, with the short edges read off the router's log
+(``$(BUILD)/reports/6_route_short.txt``). Crowded gcells, those over the
+capacity that the layer adjustments leave (35% of Metal2's tracks), are printed
+but not judged: every placement of this floorplan has thousands, and
+detailed routing clears them. ``make check-route-test`` plants a stage with
+router markers and one with short edges and no marker; both fail. On
+``route_l1_r33``::
+
+    check_route: 6_route: 0 gcell edges short after the tree, 0 before detailed routing,
+      0 router markers, 0 wiring faults (3933 crowded gcells, not judged)
+    check_route: pass
+
+The second draw's setup miss (``route_l1_r34``, -0.409 ns on the recohere
+output) stays a weakness of this flow: a layout drawn again (a change ahead
+of placement) may need the final stage's rounds, or a fix on that path, to
+meet timing. It is not a miss of the signed-off layout, so it has no pending
+row.
