@@ -175,11 +175,12 @@ the keep-out, so they can be fed only from the west edge. Connect your grid
 to the strap ends at both edges, or to the straps along their length from
 your own TopMetal2 or a layer above.
 
-The block's sign-off on run ``route_l1_r29`` gave a static IR drop of 1.41% on
-``VDD`` (16.9 mV) and 1.32% on ``VSS`` (15.8 mV) at the typical corner, with
+The block's sign-off on run ``route_l1_r33`` gave a static IR drop of 1.31% on
+``VDD`` (15.7 mV) and 1.24% on ``VSS`` (14.9 mV) at the typical corner, with
 the block fed only at the 50 ``VDD`` and 52 ``VSS`` strap ends at the die
-edges. The drops of the levels add, so of the 3% per rail your grid may drop
-at most 1.59% on ``VDD`` and 1.68% on ``VSS`` up to those strap ends.
+edges, at 218.5 mW on the workload run. The drops of the levels add, so of
+the 3% per rail your grid may drop at most 1.69% on ``VDD`` and 1.76% on
+``VSS`` up to those strap ends.
 
 Keep-out
 --------
@@ -316,3 +317,12 @@ it has begun, wait until ``STATUS.busy`` reads 0, write ``CTRL`` with the new
 ``round`` and ``enable`` still 0, and then set ``enable`` with ``round``
 unchanged. Because every ``CTRL`` write carries ``round``, software must
 always write back its current value when it sets or clears ``enable``.
+
+Revision B's layout is not signed off. Its ECO on run ``route_l1_r33`` passes
+the transition, fanout and frozen-layout checks, its scan and reset runs and
+its equivalence with the revision B RTL, but misses setup at the slow corner
+by 0.583 ns on 38 I bits of the notch output word register
+(``signoff/pending``, ``runs/eco_revb.rst``). Its views carry that miss: a
+chip that takes revision B's views must either run ``clk`` no faster than
+about 121 MHz (8.28 ns) at the slow corner or wait for a closed revision B.
+Revision A's views are signed off at 130 MHz.
