@@ -626,8 +626,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # Keep each group of cells that the block names within one freed box of the room
 # Left to the legalizer, the cells of one cone spread over every free row of the room, and its chains cross
-# the room on most gates. The largest group takes the nearest box with room for it, at most eco_group_fill
-# full, and more passes then draw the cells of each group together within their box.
+# the room on most gates. The largest group takes the nearest box with room for it (or the one on the side
+# that eco_group_side names), at most eco_group_fill full, and more passes then draw the cells of each group
+# together within their box.
 set groups {}
 foreach name $pending {
     if {![dict exists $owners $name]} {
@@ -669,6 +670,10 @@ foreach entry [lsort -real -decreasing -index 1 $group_order] {
         }
         lassign [lindex $freed_boxes $index] x0 y0 x1 y1
         set distance [eco_distance [list $x $y] [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]]
+        # A block may name the side of the register whose box a group takes: the northmost or southmost with room
+        if {[info exists eco_group_side] && [dict exists $eco_group_side $group]} {
+            set distance [expr {[dict get $eco_group_side $group] eq "north" ? -$y0 : $y0}]
+        }
         if {$best < 0 || $distance < $best_distance} {
             set best $index
             set best_distance $distance

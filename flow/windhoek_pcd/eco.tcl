@@ -13,6 +13,10 @@ set eco_cell_groups {
     quadrature {u_word\.word\\\[(1[6-9]|2[0-9]|3[01]|4[89]|5[0-9]|6[0-3])\\\]}
 }
 set eco_group_fill 0.8
+# The I cones read the recohere operands and its kept sum bits, which lie north of the register; held in the
+# south box they crossed the register's 110 um twice. With I in the north box the ECO of route_l1_r33 went from
+# -0.739 to -0.616 ns (flow) and halved the negative slack's sum.
+set eco_group_side {in_phase north quadrature south}
 set eco_group_passes 8
 
 # Loads per net, the Liberty's fanout limit, which binds clock leaves too
