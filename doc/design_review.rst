@@ -270,8 +270,9 @@ who had no part in it.
      - serious
      - The ECO stage repairs transitions and fanout of the new nets, and sizes
        along the worst path both its own cells and the layout's gates that fit
-       their row's free span. Open: setup -0.583 ns in sign-off after three
-       repairs in the stage and a rebuild of the I cones (``runs/eco_revb.rst``).
+       their row's free span, and holds the I cones in the row next to their
+       operands. Open: setup -0.491 ns in sign-off after five attempts in the
+       stage (``runs/eco_revb.rst``).
      - ``signoff/pending`` (``windhoek_pcd_revb:slack``); revision B's whole
        sign-off (``runs/signoff_revb_r33.rst``)
    * - P1

@@ -321,8 +321,8 @@ always write back its current value when it sets or clears ``enable``.
 Revision B's layout is not signed off. Its ECO on run ``route_l1_r33`` passes
 the transition, fanout and frozen-layout checks, its scan and reset runs and
 its equivalence with the revision B RTL, but misses setup at the slow corner
-by 0.583 ns on 38 I bits of the notch output word register
+by 0.491 ns on 23 I bits of the notch output word register
 (``signoff/pending``, ``runs/eco_revb.rst``). Its views carry that miss: a
 chip that takes revision B's views must either run ``clk`` no faster than
-about 121 MHz (8.28 ns) at the slow corner or wait for a closed revision B.
+about 122 MHz (8.19 ns) at the slow corner or wait for a closed revision B.
 Revision A's views are signed off at 130 MHz.

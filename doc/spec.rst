@@ -403,7 +403,7 @@ density; the ECO stage removes them. On run ``route_l1_r33`` 5,764 um2 are
 free within 20 um of the register, and the least loaded of its 20 clock
 leaves has 4 sinks. The 1,500 um2 that the check asks was set for the first
 rounding of about 130 gates; the carry-select rounding that revision B now
-uses takes 317 gates and 30 repair buffers (2,555 um2 of cone cells in the
+uses takes 317 gates and 29 repair buffers (2,555 um2 of cone cells in the
 ECO of ``route_l1_r33``), which the room holds (``runs/eco_revb.rst``). The
 register's 64 flops spread over 205 x 110 um in that layout, and the wires
 from the freed rows to them are part of revision B's setup miss.

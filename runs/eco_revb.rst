@@ -268,10 +268,11 @@ Revision B ECO on route_l1_r33 (eco_revb_r33)
 
 ``make eco`` applied revision B to the routed database of run
 ``route_l1_r33`` (the closing layout of revision A, ``runs/signoff_r33.rst``)
-on 8 threads, with the ECO stage of commit ``f79aecb``. The patch and the cone
+on 8 threads, with the ECO stage of commit ``49d428d``. The patch and the cone
 planner are those of ``eco_revb_r29``. The word register's 64 flops spread over
 205 x 110 um in this layout (136 x 95 um in ``route_l1_r29``), and the two
-freed rows that hold the cones are 202 um long.
+freed rows that hold the cones, one north and one south of the register, are
+202 um long.
 
 Changes
 -------
@@ -280,20 +281,21 @@ Changes
 
     registers changed      68
     gate inputs moved      67
-    cells added            348 (317 cone cells, the new flop, 30 buffers of the repair)
+    cells added            347 (317 cone cells, the new flop, 29 buffers of the repair)
     cells removed          37 (old cone gates and repair buffers)
-    cells resized          3 gates of the layout, in place (and 16 new cells)
-    cells moved            1 gate of the layout, slid within the free span of its row
-    cells added or moved   349, against 400
-    nets rerouted          537
+    cells resized          none of the layout's (22 new cells sized)
+    cells moved            none of the layout's
+    cells added or moved   347, against 400
+    nets rerouted          529
     router markers         0
-    run time               202 s
+    run time               97 s (the stage alone)
 
-The new flop ``u_regs.round`` hangs on clock leaf ``clknet_leaf_1960_clk``
+The I cones stand in the north row and the Q cones in the south row. The new
+flop ``u_regs.round`` hangs on clock leaf ``clknet_leaf_1960_clk``
 and sits ahead of ``u_notch.g_stream[0].u_word.word[63]`` on that flop's scan
-chain. ``signoff/windhoek_pcd_revb.toml`` excepts it and the 38 removed or
-slid cells under ``[frozen]`` (``make eco-except`` writes the line from the
-change report, and ``make eco`` fails while the two differ).
+chain. ``signoff/windhoek_pcd_revb.toml`` excepts it and the 37 removed cells
+under ``[frozen]`` (``make eco-except`` writes the line from the change
+report, and ``make eco`` fails while the two differ).
 
 Repairs tried on this layout
 ----------------------------
@@ -337,24 +339,30 @@ by the stage's own timing on its extraction (slow corner).
      - -0.775 ns
      - -15.6 ns
      - 366
-   * - And a transition and fanout repair of the new nets first (committed)
+   * - And a transition and fanout repair of the new nets first
      - -0.739 ns
      - -16.1 ns
      - 349
+   * - And the I cones in the north row, next to the operands and the kept
+       sum bits, the Q cones in the south row (committed)
+     - -0.616 ns
+     - -8.2 ns
+     - 347
 
 An analysis on the routed ECO, with the layout's gates sized freely and no
 legalization, reached -0.303 ns (30 cells): the rest is the carry select's
 cells that the kit has in one drive only (``xor2``, ``a22oi``, ``a221oi``,
 ``o21ai``) and their wires. The place around the word register is 95% full,
 so only 3 of the 165 layout gates on the failing paths could take a larger
-drive in place. ``repair_timing``'s sizing stopped after 10 cells: it prices
+drive in place in the fourth attempt, and none in the last. ``repair_timing``'s sizing stopped after 10 cells: it prices
 area against the whole block (``tools/README.rst``).
 
 Checks
 ------
 
-Sign-off's front on this ECO (``signoff run signoff/windhoek_pcd_revb.toml
--j 4 --only slack,electrical,frozen``)::
+Sign-off's front on the ECO of commit ``f79aecb`` (the fifth attempt above,
+I cones in the south row; ``signoff run signoff/windhoek_pcd_revb.toml -j 4
+--only slack,electrical,frozen``)::
 
     PASS  frozen       7 of 7 items passed, 281 s
             note: placement: frozen.except allows 38 changes
@@ -370,3 +378,9 @@ Every electrical item passed; the one failure asked for the pending row to go,
 and it went. Before the transition repair the same front failed electrical on 29 pins
 (worst 1.77 ns, the new flop's read-back across the die) and two recohere
 operand registers with 9 loads.
+
+The whole sign-off of the committed ECO (I cones in the north row,
+``runs/signoff_revb_r33.rst``) ended ``SIGNOFF OPEN``: 29 checks pass, frozen
+and electrical among them, and slack misses by 0.491 ns on 23 I bits
+(4.374 ns in all). The scan shift run (21,502 flops), the reset runs and the
+equivalence with the revision B RTL (exit 0) pass on its netlist.
