@@ -10,6 +10,9 @@ ECO_SIGNOFF_CONFIG = signoff/$(TOP)_revb.toml
 # The new flop, as sign-off's frozen check prints it; the removed cells follow it under [frozen] except
 ECO_FROZEN_KEEP = --keep 'u_regs.round$$_DFFE_PP0P_'
 ECO_FLOW_ENV = FLOW_BLOCK=flow/$(TOP) FLOW_BUILD=$(REVB_BUILD) FLOW_TOOL_STEPS=$(PNR_HOOKS)
+# Levels by which a ripple carry must lie deeper than the other inputs of the XORs that take its sum bit, for the
+# cone planner to let the carry join last (scripts/eco_cones.py --reassociate)
+ECO_REASSOCIATE ?= 6
 ECO_RTL_SOURCES = $(if $(wildcard $(ECO_RTL_FILES)),$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(ECO_RTL_FILES) | grep -v -e '^[+-]' -e '^[[:space:]]*$$'))
 
 .PHONY: eco eco-synth eco-scan eco-xreset eco-equiv eco-except
@@ -37,7 +40,7 @@ $(REVB_BUILD)/1_synth.v: $(ECO_TREE)/rtl/files.f $(ECO_RTL_SOURCES) tools/synth.
 # Registers whose fan-in changed, and the cells and nets of their new cones
 $(REVB_BUILD)/eco_patch.tcl: $(BUILD)/1_synth.v $(REVB_BUILD)/1_synth.v $(BUILD)/6_final.v scripts/eco_cones.py
 	python3 scripts/eco_cones.py --before $(BUILD)/1_synth.v --after $(REVB_BUILD)/1_synth.v --layout $(BUILD)/6_final.v \
-		$(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--liberty $(lib)) --prefix revb --out $@.new \
+		$(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--liberty $(lib)) --prefix revb --reassociate $(ECO_REASSOCIATE) --out $@.new \
 		> $(REVB_BUILD)/logs/eco_cones.log 2>&1 || { tail -20 $(REVB_BUILD)/logs/eco_cones.log; exit 1; }
 	@tail -1 $(REVB_BUILD)/logs/eco_cones.log
 	@mv $@.new $@

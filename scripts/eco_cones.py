@@ -271,6 +271,10 @@ def main():
     parser.add_argument('--inverter', default='sg13g2_inv_1')
     parser.add_argument('--antenna', default='sg13g2_antennanp')
     parser.add_argument('--depth', type=int, default=3)
+    parser.add_argument('--reassociate', type=int, default=0,
+                        help='levels by which a deep XOR input must lie below the others to be joined last (0: never)')
+    parser.add_argument('--xor', default='sg13g2_xor2_1')
+    parser.add_argument('--xnor', default='sg13g2_xnor2_1')
     arguments = parser.parse_args()
 
     cells = {}
@@ -442,6 +446,13 @@ def main():
             else:
                 inputs.append([pin, need(net)])
         registers.append([name, inputs])
+    # Where a new two-input XOR reads a layout net that a layout XOR drives, and one input of that layout XOR
+    # lies much deeper than its other input and than the new XOR's other input, the deep input moves to the
+    # new XOR and the two shallow ones are joined first in a new XOR: (p ^ q) ^ s = q ^ (p ^ s). The deep
+    # input is a ripple carry whose sum bit the new cone reads; the new cone then waits for one XOR after
+    # that carry in place of two.
+    reassociated = reassociate(created, nets, layout, cells, arguments) if arguments.reassociate > 0 else 0
+
     entries = []
     for name, inputs in registers:
         master, connections = after.insts[name]
@@ -468,8 +479,113 @@ def main():
             out.write(f'lappend eco_cells [list {tcl_list(entry)}]\n')
     for name in changed:
         print(f'eco_cones: changed register {register_key(name)}' + (' (new)' if name in added else ''))
+    print(f'eco_cones: {reassociated} XORs joined again behind a deep input')
     print(f'eco_cones: {len(changed)} changed registers, {len(created)} cells to build, {len(rewires)} gate inputs '
           f'to move, {reused} nets taken from the layout, patch in {arguments.out}')
+
+
+def xor_kind(cells, master):
+    """For a two-input XOR or XNOR cell: its output pin and whether it inverts; else None."""
+    cell = cells.get(master)
+    if cell is None or cell['state']:
+        return None
+    inputs = sorted(pin for pin, direction in cell['pins'].items() if direction == 'input')
+    outputs = [pin for pin, direction in cell['pins'].items() if direction == 'output']
+    if len(inputs) != 2 or len(outputs) != 1:
+        return None
+    text = cell['functions'].get(outputs[0], '').replace(' ', '')
+    a, b = inputs
+    if text in (f'({a}^{b})', f'({b}^{a})', f'{a}^{b}', f'{b}^{a}'):
+        return outputs[0], False
+    if text in (f'!({a}^{b})', f'!({b}^{a})'):
+        return outputs[0], True
+    return None
+
+
+def reassociate(created, nets, layout, cells, arguments):
+    """Join a new XOR's shallow inputs first where it reads a layout XOR with one deep input."""
+    layout_levels = {}
+
+    def layout_level(net):
+        # Gates from a register, port or constant, over the deepest input
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in layout_levels:
+                stack.pop()
+                continue
+            if current not in layout.driver or layout.is_state(layout.driver[current][0]):
+                layout_levels[current] = 0
+                stack.pop()
+                continue
+            inst = layout.driver[current][0]
+            master, connections = layout.insts[inst]
+            inputs = [n for p, n in connections.items() if pin_direction(cells, master, p) == 'input']
+            waiting = [n for n in inputs if n not in layout_levels]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            layout_levels[current] = 1 + max((layout_levels[n] for n in inputs), default=0)
+            stack.pop()
+        return layout_levels[net]
+
+    made_by = {entry[3]: entry for entry in created}
+    new_levels = {}
+
+    def level(source):
+        kind, value = source
+        if kind == 'layout':
+            return min(layout_level(net) for net in value)
+        if value in new_levels:
+            return new_levels[value]
+        entry = made_by.get(value)
+        result = 0 if entry is None else 1 + max((level(s) for _, s in entry[4]), default=0)
+        new_levels[value] = result
+        return result
+
+    count = 0
+    for entry in list(created):
+        name, master, output_pin, output, inputs, origin, owner = entry
+        if xor_kind(cells, master) is None or len(inputs) != 2:
+            continue
+        for side in (0, 1):
+            pin, source = inputs[side]
+            other_pin, other = inputs[1 - side]
+            if source[0] != 'layout':
+                continue
+            # The candidate net that a layout XOR drives
+            found = None
+            for net in source[1]:
+                driver = layout.driver.get(net)
+                if driver is None or layout.is_state(driver[0]):
+                    continue
+                gate_master, connections = layout.insts[driver[0]]
+                kind = xor_kind(cells, gate_master)
+                if kind is None:
+                    continue
+                gate_inputs = sorted(n for p, n in connections.items() if pin_direction(cells, gate_master, p) == 'input')
+                if len(gate_inputs) == 2:
+                    found = (net, gate_inputs, kind[1])
+                    break
+            if found is None:
+                continue
+            net, gate_inputs, inverted = found
+            deep, shallow = sorted(gate_inputs, key=layout_level, reverse=True)
+            margin = layout_level(deep) - max(layout_level(shallow), level(other))
+            if margin < arguments.reassociate:
+                continue
+            # New XOR of the shallow inputs; it inverts where the layout XOR did
+            joined = f'{arguments.prefix}_net_{len(nets)}'
+            nets[f'{joined} joined'] = ['new', joined]
+            joiner = arguments.xnor if inverted else arguments.xor
+            created.append([f'{arguments.prefix}_cell_{len(created)}', joiner, xor_kind(cells, joiner)[0], joined,
+                            [['A', ['layout', [shallow]]], ['B', other]], f'shallow inputs of {name}', owner])
+            entry[4] = [[pin, ['layout', [deep]]], [other_pin, ['new', joined]]]
+            count += 1
+            print(f'eco_cones: {name} reads {deep} (level {layout_level(deep)}) for {net}; '
+                  f'{shallow} joins its other input first (margin {margin} levels)')
+            break
+    return count
 
 
 if __name__ == '__main__':
