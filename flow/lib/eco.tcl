@@ -257,6 +257,116 @@ proc eco_unlock {locked} {
     }
 }
 
+# Pack each group's cells into the rows that reach into its box, in the order of their centred x, each into
+# the free span nearest its centred place: the legalizer then finds them legal. Without it, the legalizer moved
+# the cells that did not fit where the centring put them to the nearest free site, out of the box and up to
+# 270 um away into the full rows around the register. A cell that finds no room is left to the legalizer and
+# returned. Packing the overflow into the other box instead, across the register, timed worse.
+proc eco_pack {packed {others_held 0}} {
+    set block [ord::get_db_block]
+    set placing {}
+    dict for {box names} $packed {
+        foreach name $names {
+            dict set placing $name 1
+        }
+    }
+    set left {}
+    dict for {box names} $packed {
+        lassign $box x0 y0 x1 y1
+        # Rows that reach into the box (its edges need not lie on rows), with the cells already in them
+        set rows {}
+        set taken {}
+        foreach row [$block getRows] {
+            set bbox [$row getBBox]
+            if {[$bbox yMin] < $y1 && [$bbox yMax] > $y0 && [$bbox xMax] > $x0 && [$bbox xMin] < $x1} {
+                set step [[$row getSite] getWidth]
+                set start [expr {[$bbox xMin] + int(ceil(max(0, $x0 - [$bbox xMin]) / double($step))) * $step}]
+                lappend rows [list [$bbox yMin] $start [expr {min([$bbox xMax], $x1)}] $step [$row getOrient] [$bbox yMax]]
+                lappend taken {}
+            }
+        }
+        # The cells to place are free; so are the other new cells, unless others_held holds them where they are
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $placing $name] || (!$others_held && [dict exists $::eco_new_cells $name]) ||
+                    [$inst getPlacementStatus] eq "NONE"} {
+                continue
+            }
+            set bbox [$inst getBBox]
+            if {[$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} {
+                continue
+            }
+            for {set index 0} {$index < [llength $rows]} {incr index} {
+                set row [lindex $rows $index]
+                if {[$bbox yMin] < [lindex $row 5] && [$bbox yMax] > [lindex $row 0]} {
+                    lset taken $index [concat [lindex $taken $index] [list [list [$bbox xMin] [$bbox xMax]]]]
+                }
+            }
+        }
+        set items {}
+        set need 0
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            lappend items [list $inst $x $y]
+            set need [expr {$need + [[$inst getMaster] getWidth]}]
+        }
+        set free 0
+        for {set index 0} {$index < [llength $rows]} {incr index} {
+            lassign [lindex $rows $index] row_y row_x0 row_x1
+            set free [expr {$free + $row_x1 - $row_x0}]
+            foreach span [lindex $taken $index] {
+                lassign $span span_x0 span_x1
+                set free [expr {$free - max(0, min($span_x1, $row_x1) - max($span_x0, $row_x0))}]
+            }
+        }
+        flow_note [format "eco: packing %d cells (%.1f um of row) into %d rows with %.1f um free" [llength $items] \
+            [eco_microns $need] [llength $rows] [eco_microns $free]]
+        # Each cell, in the order of its centred x, takes the free span of a row nearest its centred place
+        foreach item [lsort -integer -index 1 $items] {
+            lassign $item inst x y
+            set width [[$inst getMaster] getWidth]
+            set best -1
+            for {set index 0} {$index < [llength $rows]} {incr index} {
+                lassign [lindex $rows $index] row_y row_x0 row_x1 step orient
+                set free $row_x0
+                foreach span [concat [lsort -integer -index 0 [lindex $taken $index]] [list [list $row_x1 $row_x1]]] {
+                    lassign $span span_x0 span_x1
+                    set gap_x0 [expr {$row_x0 + int(ceil(($free - $row_x0) / double($step))) * $step}]
+                    set gap_x1 [expr {min($span_x0, $row_x1) - $width}]
+                    if {$gap_x1 >= $gap_x0} {
+                        set place [expr {min(max($x, $gap_x0), $gap_x1)}]
+                        set place [expr {$row_x0 + int(floor(($place - $row_x0) / double($step))) * $step}]
+                        if {$place < $gap_x0} {
+                            set place $gap_x0
+                        }
+                        set cost [expr {abs($place - $x) + abs($row_y - $y)}]
+                        if {$best < 0 || $cost < $best_cost} {
+                            set best $index
+                            set best_cost $cost
+                            set best_place $place
+                        }
+                    }
+                    set free [expr {max($free, $span_x1)}]
+                }
+            }
+            if {$best < 0} {
+                lappend left [$inst getName]
+                continue
+            }
+            lassign [lindex $rows $best] row_y row_x0 row_x1 step orient
+            $inst setPlacementStatus PLACED
+            $inst setOrient $orient
+            $inst setLocation $best_place $row_y
+            lset taken $best [concat [lindex $taken $best] [list [list $best_place [expr {$best_place + $width}]]]]
+        }
+    }
+    return $left
+}
+
 # Size cells along the worst setup path, one cell a round, while that gains
 # Each round tries every larger drive (up to max_drive) of each cell of the worst path that the list names,
 # on the parasitics that the database holds, keeps the one swap that gains most, and stops when none gains
@@ -697,6 +807,20 @@ foreach entry [lsort -real -decreasing -index 1 $group_order] {
 for {set pass 0} {$pass < $eco_group_passes} {incr pass} {
     eco_centre_pass $pending $bounds
 }
+# Cells of the groups by their box, to be packed into its rows
+set packed {}
+if {[info exists eco_pack_groups] && $eco_pack_groups} {
+    dict for {group names} $groups {
+        foreach name $names {
+            if {[dict exists $bounds $name] && [dict get $bounds $name] in $freed_boxes} {
+                dict lappend packed [dict get $bounds $name] $name
+            }
+        }
+    }
+}
+if {[dict size $packed] > 0} {
+    flow_note "eco: [llength [eco_pack $packed]] cells of the groups found no room in their box"
+}
 set locked [eco_lock]
 detailed_placement
 eco_unlock $locked
@@ -792,7 +916,13 @@ if {$eco_repair_design} {
         [worst_slack -max -scene slow]]
 }
 # Size along the worst path, on the extracted parasitics alone
-eco_size_on_paths [concat [dict keys $eco_new_cells] [dict keys $start_sized]] [dict keys $start_sized] \
+# Where the block asks for it, new cells too take a larger drive only where their row's free span holds it, so
+# that the legalizer moves none of them and the routed wires stay those that the sizing was timed on
+set in_place [dict keys $start_sized]
+if {[info exists eco_size_new_in_place] && $eco_size_new_in_place} {
+    set in_place [concat [dict keys $eco_new_cells] $in_place]
+}
+eco_size_on_paths [concat [dict keys $eco_new_cells] [dict keys $start_sized]] $in_place \
     $eco_setup_margin $eco_size_max_drive
 set repair_slack [worst_slack -max -scene slow]
 flow_note [format "eco: after sizing along the worst path setup WNS %.3f ns (slow)" $repair_slack]
@@ -819,6 +949,22 @@ set resized_now [dict get [eco_changes $before_repair] resized]
 foreach inst [dict values $start_sized] {
     if {[lsearch -exact $resized_now [$inst getName]] < 0} {
         $inst setPlacementStatus LOCKED
+    }
+}
+# The group cells that the sizing made larger take the free span of their box nearest their place, every other
+# cell held, where the block asks for it: the legalizer moved them into the full rows around the register
+if {[info exists eco_pack_resized] && $eco_pack_resized} {
+    set grown {}
+    dict for {box names} $packed {
+        foreach name $names {
+            if {$name in $resized_now} {
+                dict lappend grown $box $name
+            }
+        }
+    }
+    # One that finds no room is left to the legalizer: taking its former size again instead timed worse
+    if {[dict size $grown] > 0} {
+        flow_note "eco: [llength [eco_pack $grown 1]] resized cells of the groups found no room in their box"
     }
 }
 detailed_placement

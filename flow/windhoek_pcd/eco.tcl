@@ -51,3 +51,11 @@ set eco_antenna_cell sg13g2_antennanp
 set eco_antenna_margin 10
 set eco_antenna_rounds 1
 set eco_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Pack each group into the rows of its box before legalizing (flow/lib/eco.tcl, eco_pack)
+set eco_pack_groups 1
+# New cells that the sizing makes larger take the nearest free span of their box (flow/lib/eco.tcl). Sized in
+# place instead (eco_size_new_in_place), they found room for one cell of ten in the full box: -0.247 ns against
+# -0.104 ns in the flow on route_l1_r33.
+set eco_size_new_in_place 0
+set eco_pack_resized 1
