@@ -47,9 +47,11 @@ sum's bits below ``SELECT`` (15), which arrive early, and adds the bits from
 
 - The low bits 14 to 5 are rounded with their own increment, which carries
   into bit 15 only where they are all 1. The run of ones is taken from bit 5
-  up, in the order in which the ripple delivers the bits, and the rounding
-  joins each bit last, because an increment that starts from the rounding
-  waits for every sum bit in turn.
+  up, in the order in which the ripple delivers the bits, two bits a step (the
+  odd steps branch off the chain), so that the chain has five gates for ten
+  bits and keeps up with the ripple; one gate a bit lagged behind it. The
+  rounding joins each bit last, because an increment that starts from the
+  rounding waits for every sum bit in turn.
 - The generate of bit 14 is added into the upper copies, so that the carry
   left to select with is that of a two-operand sum, 0 or 1. That carry is the
   kept sum bit 15 XOR the operands' bit 15 XOR that generate. It is never 1
@@ -57,6 +59,13 @@ sum's bits below ``SELECT`` (15), which arrive early, and adds the bits from
 - The select takes the copy with a carry of 1 where either carry is 1. The
   clamp flags come from the two copies' bits 23 to 20, selected by the same
   carry, so no flag waits for a sum bit above 15.
+
+The carry is kept sum bit 15 XOR an early term. In the layout, sum bit 15 is
+itself an XOR of the ripple's carry into bit 15 and an early term, so the cone
+planner (``scripts/eco_cones.py --reassociate``) joins the two early terms
+first and lets the ripple's carry into the last XOR: the select then waits
+for one XOR after the ripple in place of two. The equivalence check proves
+the result like any other cone.
 
 ``(* keep *)`` holds the select's inputs (``carry``, ``below_carry`` and the
 clamp flags). Without it, synthesis folds the selected upper bits back into the

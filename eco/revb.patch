@@ -177,7 +177,7 @@
  endmodule
 --- a/rtl/pcd_notch_word.sv
 +++ b/rtl/pcd_notch_word.sv
-@@ -5,30 +5,118 @@
+@@ -5,30 +5,125 @@
  ) (
    input  logic                   clk,
    input  logic                   high,
@@ -260,11 +260,18 @@
 +
 +    // Round the low bits of the sum, which arrive early. The run of ones is
 +    // taken from bit LOW up, in the order that the ripple delivers the bits,
-+    // and up joins each bit last: an increment that starts from up waits for
-+    // every sum bit in turn after it.
++    // two bits a step: each even step joins the pair of the next two sum bits,
++    // so that the chain has half as many gates as bits and keeps up with the
++    // ripple. The odd steps branch off it. up joins each bit last: an
++    // increment that starts from up waits for every sum bit in turn after it.
 +    assign ones[0] = 1'b1;
-+    for (genvar i = 0; i < RIPPLE_W; i++) begin : g_below
++    for (genvar i = 0; i < RIPPLE_W; i += 2) begin : g_pair
 +      assign ones[i+1] = ones[i] && sum[axis][LOW+i];
++      if (i + 1 < RIPPLE_W) begin : g_two
++        assign ones[i+2] = ones[i] && (sum[axis][LOW+i] && sum[axis][LOW+i+1]);
++      end
++    end
++    for (genvar i = 0; i < RIPPLE_W; i++) begin : g_below
 +      assign below[i] = sum[axis][LOW+i] ^ (up && ones[i]);
 +    end
 +    assign below_carry = up && ones[RIPPLE_W];

@@ -16,3 +16,5 @@ s/UPPER_W'(generate_below)/UPPER_W'(1'b0)/
 s/assign addend\[0\] = ~term_re;/assign addend[0] = term_re;/
 s/if (high) begin/if (!high) begin/
 s/assign sample = {cut\[1\], cut\[0\]};/assign sample = {cut[0], cut[1]};/
+s/assign ones\[i+2\] = ones\[i\] \&\& (sum\[axis\]\[LOW+i\] \&\& /assign ones[i+2] = ones[i] \&\& (/
+s/assign ones\[i+1\] = ones\[i\] \&\& sum\[axis\]\[LOW+i\];/assign ones[i+1] = sum[axis][LOW+i];/
