@@ -37,7 +37,8 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
 # Free room, a clock leaf with spare fanout and a scan chain at the notch path's output word register
-# The ECO adds about 130 gates and one flop there, so it needs about 1,500 um2 of fill or empty rows nearby.
+# The ECO adds the carry-select rounding there: 313 gates, 24 repair buffers and one flop, 2,616 um2 of cone cells
+# in the ECO eco_revb_r33b, so the check asks 2,700 um2 of fill or empty rows nearby.
 proc free_area {area} {
     set block [ord::get_db_block]
     set free 0.0
@@ -107,7 +108,7 @@ if {[llength $word_flops] == 0} {
     }
     set site [list [expr {$x0 - 20.0}] [expr {$y0 - 20.0}] [expr {$x1 + 20.0}] [expr {$y1 + 20.0}]]
     set room [free_area $site]
-    finding [expr {$room >= 1500.0}] [format "revision B site: %.0f um2 free within 20 um of the output word register at (%.0f %.0f) - (%.0f %.0f) um (at least 1500)" $room $x0 $y0 $x1 $y1]
+    finding [expr {$room >= 2700.0}] [format "revision B site: %.0f um2 free within 20 um of the output word register at (%.0f %.0f) - (%.0f %.0f) um (at least 2700)" $room $x0 $y0 $x1 $y1]
     finding [expr {$chained == [llength $word_flops]}] "revision B site: $chained of [llength $word_flops] output word register flops on scan chains"
     if {$::env(CHECK_STAGE) eq "routed"} {
         set least [tcl::mathfunc::min {*}[dict values $leaves]]
