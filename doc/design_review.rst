@@ -271,10 +271,13 @@ who had no part in it.
      - The ECO stage repairs transitions and fanout of the new nets, and sizes
        along the worst path both its own cells and the layout's gates that fit
        their row's free span, and holds the I cones in the row next to their
-       operands. Open: setup -0.491 ns in sign-off after five attempts in the
-       stage (``runs/eco_revb.rst``).
-     - ``signoff/pending`` (``windhoek_pcd_revb:slack``); revision B's whole
-       sign-off (``runs/signoff_revb_r33.rst``)
+       operands. The cone planner lets the ripple's carry into bit 15 join
+       the select's XOR last, the stage packs each cone group into its box's
+       rows and resized cells into the nearest free span, and the run of ones
+       takes two bits a step. Setup +0.028 ns in sign-off (``eco_revb_r33b``,
+       ``runs/eco_revb.rst``); 44 I cells still do not fit their box.
+     - Revision B's whole sign-off (``runs/signoff_revb_r33b.rst``); the
+       earlier miss of -0.491 ns in ``runs/signoff_revb_r33.rst``
    * - P1
      - Synthesis dropped recohere sum bits 4:0 and 23:21, since revision A
        reads bits 20:5 only; trial patches of revision B then rebuilt both

@@ -318,11 +318,9 @@ it has begun, wait until ``STATUS.busy`` reads 0, write ``CTRL`` with the new
 unchanged. Because every ``CTRL`` write carries ``round``, software must
 always write back its current value when it sets or clears ``enable``.
 
-Revision B's layout is not signed off. Its ECO on run ``route_l1_r33`` passes
-the transition, fanout and frozen-layout checks, its scan and reset runs and
-its equivalence with the revision B RTL, but misses setup at the slow corner
-by 0.491 ns on 23 I bits of the notch output word register
-(``signoff/pending``, ``runs/eco_revb.rst``). Its views carry that miss: a
-chip that takes revision B's views must either run ``clk`` no faster than
-about 122 MHz (8.19 ns) at the slow corner or wait for a closed revision B.
-Revision A's views are signed off at 130 MHz.
+Both revisions' views are timed at 130 MHz. Revision B's ECO on run
+``route_l1_r33`` (``eco_revb_r33b``) meets setup at the slow corner with
++0.028 ns in sign-off (the flow's own timer reads -0.104 ns on it), so its
+views leave the chip little margin on the I bits of the notch output word
+register; they are internal paths and no port budget changes
+(``runs/eco_revb.rst``, ``runs/signoff_revb_r33b.rst``).

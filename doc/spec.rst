@@ -393,17 +393,22 @@ that register. The change is a script on the routed revision A database that
 adds or moves at most 400 cells and keeps the SRAMs, pins and clock tree.
 
 The site is checked on the routed layout by ``make check-eco-site``: at least
-1,500 um2 of fill or empty rows within 20 um of the 64 output word flops
-(``u_notch.g_stream[0].u_word.word``), since the rounding adds about 130
-gates and one flop, all 64 flops on scan chains, and at least one clock leaf
-of the register with fewer than 8 sinks, which the new flop joins. The
+2,700 um2 of fill or empty rows within 20 um of the 64 output word flops
+(``u_notch.g_stream[0].u_word.word``), since the rounding adds 2,616 um2 of
+cone cells and one flop in the ECO ``eco_revb_r33b``, all 64 flops on scan
+chains, and at least one clock leaf of the register with fewer than 8 sinks,
+which the new flop joins. The
 placement holds the room with two hard blockages just above and below the
 register, and two beside ``CTRL.enable``, sized for about 250 cells at 70%
 density; the ECO stage removes them. On run ``route_l1_r33`` 5,764 um2 are
 free within 20 um of the register, and the least loaded of its 20 clock
-leaves has 4 sinks. The 1,500 um2 that the check asks was set for the first
-rounding of about 130 gates; the carry-select rounding that revision B now
-uses takes 317 gates and 29 repair buffers (2,555 um2 of cone cells in the
-ECO of ``route_l1_r33``), which the room holds (``runs/eco_revb.rst``). The
-register's 64 flops spread over 205 x 110 um in that layout, and the wires
-from the freed rows to them are part of revision B's setup miss.
+leaves has 4 sinks. The check asked 1,500 um2 until the carry-select rounding
+replaced the first rounding of about 130 gates; revision B now takes 313
+gates and 24 repair buffers (1,388 um2 in the I cones and
+1,228 um2 in the Q cones in the ECO ``eco_revb_r33b`` of ``route_l1_r33``).
+The rows that reach into the two freed boxes hold 268.8 um of free row north
+of the register and 672.5 um south of it, against 367.2 um for the I cones
+and 325.0 um for the Q cones, so 44 I cells are legalized outside their box
+(``runs/eco_revb.rst``). The register's 64 flops spread over 205 x 110 um in
+that layout, and the wires from the freed rows to them take most of revision
+B's setup margin, which is 28 ps in sign-off.

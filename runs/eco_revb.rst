@@ -384,3 +384,108 @@ The whole sign-off of the committed ECO (I cones in the north row,
 and electrical among them, and slack misses by 0.491 ns on 23 I bits
 (4.374 ns in all). The scan shift run (21,502 flops), the reset runs and the
 equivalence with the revision B RTL (exit 0) pass on its netlist.
+
+Revision B ECO on route_l1_r33, second series (eco_revb_r33b)
+==============================================================
+
+``make eco`` applied revision B to the routed database of ``route_l1_r33`` on
+8 threads with the ECO stage and patch of commit ``049d4c3``. The three
+changes below came from reading the worst path of each attempt; each was
+run through the whole stage and judged by the stage's own timing (slow
+corner), and the last ones also by sign-off's slack check (``signoff run
+signoff/windhoek_pcd_revb.toml -j 4 --only slack``, from a folder linking the
+run's build folder as ``build/windhoek_pcd_revb``).
+
+Changes
+-------
+
+1. **The ripple's carry joins last.** The carry that selects the upper copy
+   was ``sum_re[15] XOR`` an early term, and the layout's ``sum_re[15]`` is
+   itself an XOR of the ripple's carry into bit 15 (gate level 25) and an
+   early term (level 7). The cone planner now joins the two early terms in a
+   new XOR and takes the ripple's carry into the last one
+   (``scripts/eco_cones.py --reassociate 6``, one cell more). The carry path
+   went from -0.616 to -0.206 ns.
+2. **Cells stay in their box.** The legalizer had moved the new cells that
+   did not fit where the centring put them, and later the cells that the
+   sizing made larger, to the nearest free site, up to 270 um away into the
+   full rows around the register: the sizing's -0.204 ns became -0.491 ns
+   after legalization and routing. The stage now packs each group into the
+   free spans of the rows that reach into its box before legalizing, and
+   packs the resized cells into the nearest free span with every other cell
+   held (``eco_pack``). The north box has 268.8 um of free row for the I
+   group's 367.2 um, so 44 cells still go to the legalizer.
+3. **The run of ones two bits a step.** With the carry joined last, the
+   rounding's run of ones, one AND a bit and slower per bit than the ripple,
+   became the worst path (-0.387 ns). Each even step now joins a pair of sum
+   bits (``eco/revb.patch``), five gates on the chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Flow setup WNS
+     - Sign-off slack check
+     - Cells added or moved
+   * - As committed for ``eco_revb_r33`` (``49d428d``)
+     - -0.616 ns
+     - -0.491 ns
+     - 347
+   * - The carry joins last
+     - -0.491 ns
+     - -0.392 ns
+     - 346
+   * - And the cells packed into their box, new cells sized only in place
+     - -0.387 ns
+     - not run
+     - 349
+   * - And the run of ones two bits a step
+     - -0.247 ns
+     - -0.099 ns
+     - 338
+   * - And resized cells packed into the nearest free span (committed)
+     - -0.104 ns
+     - +0.028 ns
+     - 338
+
+Tried and not kept, each through the whole stage: the carry selecting last
+between two whole clamped cuts (459 cells in the patch, the I group no longer
+fitting its box, -1.617 ns after sizing, 493 cells with the repair, over the
+limit), or between the clamped upper bits and the clamp flags (382 cells,
+411 with the repair, over the limit; -1.536 ns with the limit raised for the
+trial); the clamp flags
+without ``(* keep *)`` (-0.303 ns after sizing, 351 cells); ``SELECT`` 16
+(no XOR to join, -0.555 ns after sizing); packing the overflow into the other
+box across the register (-1.175 ns), or the I group in the south box and the
+Q group in the north one (-0.960 ns); resized cells without room taking their
+old size again (-0.326 ns); a sizing margin of 0.25 ns in place of 0.05
+(-0.138 ns).
+
+Result
+------
+
+::
+
+    registers changed      68
+    gate inputs moved      67
+    cells added            338 (313 cone cells, the new flop, 24 buffers of the repair)
+    cells removed          40 (old cone gates and repair buffers)
+    cells resized          none of the layout's (12 new cells sized)
+    cells moved            none of the layout's
+    cells added or moved   338, against 400
+    nets rerouted          521
+    router markers         0
+    setup WNS, slow        -0.104 ns (flow), TNS -0.3 ns; hold WNS +0.037 ns (fast)
+
+The new flop ``u_regs.round`` hangs on clock leaf ``clknet_leaf_1960_clk`` and
+sits ahead of ``u_notch.g_stream[0].u_word.word[63]`` on that flop's scan
+chain. ``make eco-except`` wrote the 40 removed cells and the new flop into
+``[frozen] except``. On its netlist the scan shift run passes through all 16
+chains (``SCAN PASS``, 21,502 flops), the reset runs pass on the revision B
+RTL and netlist (``XRESET PASS``), and the equivalence check with the
+revision B RTL ends ``EQUIVALENT`` (exit 0) in about 3 minutes.
+
+The flow's timer reads this layout 0.13 ns worse than sign-off's (-0.104
+against +0.028 ns); the same gap stood on each run that both timed (0.10 to
+0.15 ns). Sign-off's margin is 28 ps: an ECO on another layout of revision A
+needs its own run.

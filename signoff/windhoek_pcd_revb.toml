@@ -124,7 +124,7 @@ sources.VSS = [["TopMetal2", 1.10, 2066.14], ["TopMetal2", 2911.06, 2066.14], ["
 [frozen]
 start = "build/windhoek_pcd/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.round$_DFFE_PP0P_", "rebuffer11239", "rebuffer16296", "rebuffer24159", "rebuffer6677", "rebuffer9397", "remap25279", "remap25417", "u_notch.g_stream[0].u_word._0801_", "u_notch.g_stream[0].u_word._0803_", "u_notch.g_stream[0].u_word._0805_", "u_notch.g_stream[0].u_word._0836_", "u_notch.g_stream[0].u_word._0851_", "u_notch.g_stream[0].u_word._0861_", "u_notch.g_stream[0].u_word._0863_", "u_notch.g_stream[0].u_word._0879_", "u_notch.g_stream[0].u_word._0949_", "u_notch.g_stream[0].u_word._1008_", "u_notch.g_stream[0].u_word._1022_", "u_notch.g_stream[0].u_word._1026_", "u_notch.g_stream[0].u_word._1027_", "u_notch.g_stream[0].u_word._1052_", "u_notch.g_stream[0].u_word._1065_", "u_notch.g_stream[0].u_word._1071_", "u_notch.g_stream[0].u_word._1077_", "u_notch.g_stream[0].u_word._1097_", "u_notch.g_stream[0].u_word._1098_", "u_notch.g_stream[0].u_word._1099_", "u_notch.g_stream[0].u_word._1102_", "u_notch.g_stream[0].u_word._1114_", "u_regs._0502_", "u_regs._0503_", "u_regs._0504_", "u_regs._0505_", "u_regs._0506_", "u_regs._0769_", "u_regs._0806_", "u_regs._0807_"]
+except = ["u_regs.round$_DFFE_PP0P_", "rebuffer10906", "rebuffer11239", "rebuffer16296", "rebuffer24159", "rebuffer6677", "rebuffer9397", "remap25254", "remap25279", "remap25417", "u_notch.g_stream[0].u_word._0801_", "u_notch.g_stream[0].u_word._0803_", "u_notch.g_stream[0].u_word._0805_", "u_notch.g_stream[0].u_word._0836_", "u_notch.g_stream[0].u_word._0851_", "u_notch.g_stream[0].u_word._0861_", "u_notch.g_stream[0].u_word._0863_", "u_notch.g_stream[0].u_word._0879_", "u_notch.g_stream[0].u_word._0949_", "u_notch.g_stream[0].u_word._1008_", "u_notch.g_stream[0].u_word._1022_", "u_notch.g_stream[0].u_word._1026_", "u_notch.g_stream[0].u_word._1027_", "u_notch.g_stream[0].u_word._1052_", "u_notch.g_stream[0].u_word._1065_", "u_notch.g_stream[0].u_word._1071_", "u_notch.g_stream[0].u_word._1077_", "u_notch.g_stream[0].u_word._1097_", "u_notch.g_stream[0].u_word._1098_", "u_notch.g_stream[0].u_word._1099_", "u_notch.g_stream[0].u_word._1102_", "u_notch.g_stream[0].u_word._1114_", "u_regs._0502_", "u_regs._0503_", "u_regs._0504_", "u_regs._0505_", "u_regs._0506_", "u_regs._0769_", "u_regs._0805_", "u_regs._0806_", "u_regs._0807_"]
 reason = "u_regs.round is the one new flop, the CTRL.round bit; it joins an existing clock leaf of the notch output word register and is the only new sink of the clock tree. The other names are the gates of revision A's rounding cones that the ECO removes as dead, and the gates of the layout that its sizing slid within their row"
 
 # At most 400 cells added or moved by the ECO
