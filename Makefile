@@ -121,7 +121,8 @@ signoff: final gds $(BUILD)/reports/6_route_short.txt check-routed check-eco-sit
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)
 
 # Revision B: the ECO on the routed database, its own checks and its whole sign-off
-signoff-revb: eco eco-scan eco-xreset eco-equiv
+# The configuration names the patched RTL and testbench copies as well as the ECO's files
+signoff-revb: eco eco-scan eco-xreset eco-equiv revb-rtl $(REVB_BENCH_FILE)
 	signoff run signoff/$(TOP)_revb.toml -j $(THREADS) --out build/signoff/$(TOP)_revb
 
 # Clock tree report of the routed layout
