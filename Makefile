@@ -12,6 +12,7 @@ include tools/tools.mk
 include tb/bench.mk
 include tb/scan.mk
 include scripts/clock_report.mk
+include scripts/power_report.mk
 include flow/views.mk
 include eco/revb.mk
 include flow/eco.mk
