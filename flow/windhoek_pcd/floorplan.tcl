@@ -61,6 +61,44 @@ dict for {unit area} $unit_area {
     flow_note [format "  unit %-16s %10.0f um2" $unit $area]
 }
 
+# Count the nets by which each unit of a fenced strip reaches another strip
+# The east strip's nets to the middle strip cross the weak column on Metal5, the west strip's the strong one.
+set unit_strip {}
+foreach {name units} [list west $west_units east $east_units channel $channel_units] {
+    foreach unit $units {
+        dict set unit_strip $unit $name
+    }
+}
+set crossings {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net_units {}
+    set net_strips {}
+    foreach term [$net getITerms] {
+        set unit [unit_of [[$term getInst] getName]]
+        set strip middle
+        if {[dict exists $unit_strip $unit]} {
+            set strip [dict get $unit_strip $unit]
+        }
+        dict set net_units $unit $strip
+        dict set net_strips $strip 1
+    }
+    if {[dict size $net_strips] < 2} {
+        continue
+    }
+    dict for {unit strip} $net_units {
+        if {$strip in {west east}} {
+            dict incr crossings "$strip $unit"
+        }
+    }
+}
+dict for {key count} $crossings {
+    lassign $key strip unit
+    flow_note [format "  %s strip unit %-16s %5d nets to other strips" $strip $unit $count]
+}
+
 # Find the SRAMs by master and hierarchy
 proc bank_index {inst prefix} {
     set rest [string range [$inst getName] [string length $prefix] end]
@@ -118,38 +156,33 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 # The strip sizing below counts every channel at the strong column's height
 set channel $strong_channel
 
-# Size the strips from their units at no more than the strip density limit
-# Rows between the pairs and at the column ends count half to each neighbouring strip, and the channel
-# halves next to the middle strip count to it, since the transform storage may use them.
+# Size the strips from their units
+# Rows between the pairs and at the column ends count half to each neighbouring strip. The channel halves next
+# to the middle strip count to it at channel_share, the part of them that its transform storage takes.
 set column_width [expr {$big_width + 2.0 * $sram_halo}]
 set moment_row [expr {$small_width + 4.0 * $sram_halo + 10.0}]
 set moment_area [expr {2.0 * ($small_width + 2.0 * $sram_halo) * ($small_height + 2.0 * $sram_halo)}]
 set channel_area [expr {$big_width * ($channel - 2.0 * $sram_halo)}]
 set column_rest [expr {$column_width * ($core_height - 8.0 * ($big_height + 2.0 * $sram_halo)) - 4.0 * $channel_area}]
 set extra_west [expr {$column_rest / 2.0}]
-set extra_middle [expr {$column_rest + 4.0 * $channel_area - $moment_area}]
+set extra_middle [expr {$column_rest + $channel_share * 4.0 * $channel_area - $moment_area}]
 set extra_east [expr {$column_rest / 2.0 - $keepout_area}]
-set need_west [expr {[dict get $strip_area west] / $strip_density_limit}]
-set need_middle [expr {[dict get $strip_area middle] / $strip_density_limit}]
-set need_east [expr {[dict get $strip_area east] / $strip_density_limit}]
-set least_west [expr {max(($need_west - $extra_west) / $core_height, $west_least_width)}]
-set least_middle [expr {max(($need_middle - $extra_middle) / $core_height, $moment_row)}]
-set least_east [expr {max(($need_east - $extra_east) / $core_height, $keepout_width + $keepout_corridor)}]
-set spare [expr {$core_width - 2.0 * $column_width - $least_west - $least_middle - $least_east}]
 
-# Share what is left by logic area; a shortfall goes to the middle strip alone
-# The east strip holds the keep-out, and every wire of the west strip runs north-south along the column, while the
-# middle strip can use the channel halves beside it.
-if {$spare >= 0} {
-    set need_all [expr {$need_west + $need_middle + $need_east}]
-    set west_width [snap [expr {$least_west + $spare * $need_west / $need_all}] $site_width]
-    set east_width [expr {$site_width * ceil(($least_east + $spare * $need_east / $need_all) / $site_width)}]
-} else {
-    flow_note [format "strips are %.1f um short of the density limit" [expr {-$spare}]]
-    set west_width [expr {$site_width * ceil($least_west / $site_width)}]
-    set east_width [expr {$site_width * ceil($least_east / $site_width)}]
-}
-set middle_width [expr {$core_width - 2.0 * $column_width - $west_width - $east_width}]
+# Give the west strip its least width at the strip density limit
+set need_west [expr {[dict get $strip_area west] / $strip_density_limit}]
+set least_west [expr {max(($need_west - $extra_west) / $core_height, $west_least_width)}]
+set west_width [expr {$site_width * ceil($least_west / $site_width)}]
+
+# Share the rest between the middle and east strips at equal density
+# The frozen die leaves both above the strip density limit, and the east strip must clear the keep-out.
+set shared [expr {$core_width - 2.0 * $column_width - $west_width}]
+set logic_middle [dict get $strip_area middle]
+set logic_east [dict get $strip_area east]
+set room [expr {$shared * $core_height + $extra_middle + $extra_east}]
+set east_room [expr {$room * $logic_east / ($logic_middle + $logic_east)}]
+set east_width [expr {$site_width * ceil(($east_room - $extra_east) / $core_height / $site_width)}]
+set east_width [expr {max($east_width, $site_width * ceil(($keepout_width + $keepout_corridor) / $site_width))}]
+set middle_width [expr {$shared - $east_width}]
 
 # The middle strip must hold the moment SRAMs
 if {$middle_width < $moment_row} {

@@ -72,11 +72,15 @@ set die_height 2082.78
 set aspect_ratio 1.4
 set start_utilization 0.62
 set strip_density_limit 0.65
+# Share of the channel halves next to the middle strip that its logic takes (about half on run route_l1_r40)
+set channel_share 0.5
 set die_margin 10.0
 set keepout_width 400.0
 set keepout_height 300.0
-# Routing corridor between the weak column's east mouths and the keep-out
-set keepout_corridor 60.0
+# Rows between the weak column and the keep-out
+# The weak column's lowest channel opens above the keep-out, so nothing needs rows beside it, and every micron
+# there is taken from the middle strip. The column's halo stands against the keep-out's edge.
+set keepout_corridor 0.0
 set channel_min 80.0
 # Both columns stack their pairs down from the top edge with their backs this many rows apart. The strong column
 # gives all the height that its pairs leave to its channels; the weak column keeps a band under its lowest pair.
@@ -89,8 +93,11 @@ set west_least_width 70.0
 
 # Units of each strip; the cubes' bank registers go to the channels
 set west_units {u_ingress}
-set middle_units {u_sched u_whiten_strong u_lag_strong u_centre u_notch u_moment u_apb u_regs}
-set east_units {u_whiten_weak u_lag_weak u_egress}
+# The strong lag sums and the centre go east beside the egress, which formats the strong record from them
+# Their traffic to the middle strip is narrow (the whitened strong samples in, the centre and the moment
+# writes out), and it crosses the weak column on Metal5.
+set middle_units {u_sched u_whiten_strong u_notch u_moment u_apb u_regs}
+set east_units {u_whiten_weak u_lag_weak u_egress u_lag_strong u_centre}
 set channel_units {u_cube_strong u_cube_weak}
 
 # Ports by edge
