@@ -3,6 +3,7 @@
   "files": [
     "rtl/pcd_sync.sv",
     "rtl/pcd_reset_sync.sv",
+    "rtl/pcd_reset_stage.sv",
     "rtl/pcd_clock_gate.sv",
     "rtl/pcd_table.sv",
     "rtl/pcd_sram_512x64.sv",

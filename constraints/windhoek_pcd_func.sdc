@@ -115,7 +115,8 @@ set_max_delay -ignore_clock_latency $held_bound -from $held_fields -to [get_cloc
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Resets
-# rst_n is asynchronous and reaches only its reset synchronizer, so its way there is bounded with no hold check.
+# rst_n is asynchronous and reaches only its reset synchronizer and the clears of the units' reset stages, so its
+# way there is bounded with no hold check.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # presetn is asynchronous and reaches only the APB reset synchronizer, bounded alike.

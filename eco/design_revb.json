@@ -3,6 +3,7 @@
   "files": [
     "build/windhoek_pcd_revb/rtl/pcd_sync.sv",
     "build/windhoek_pcd_revb/rtl/pcd_reset_sync.sv",
+    "build/windhoek_pcd_revb/rtl/pcd_reset_stage.sv",
     "build/windhoek_pcd_revb/rtl/pcd_clock_gate.sv",
     "build/windhoek_pcd_revb/rtl/pcd_table.sv",
     "build/windhoek_pcd_revb/rtl/pcd_sram_512x64.sv",

@@ -42,9 +42,27 @@ module windhoek_pcd #(
   localparam int STRONG_INFO_W = 22;
   localparam int WEAK_INFO_W = 5;
 
-  // Core reset, which the APB bridge also synchronizes as data
-  /* verilator lint_off SYNCASYNCNET */
+  // Core reset, released by the synchronizer and then by each unit's own stage
   logic                     core_rst_n;
+  logic                     ingress_rst_n;
+  logic                     cube_strong_rst_n;
+  logic                     cube_weak_rst_n;
+  logic                     sched_rst_n;
+  logic                     whiten_strong_rst_n;
+  logic                     whiten_weak_rst_n;
+  logic                     lag_strong_rst_n;
+  logic                     lag_weak_rst_n;
+  logic                     centre_rst_n;
+  logic                     notch_rst_n;
+  // The assertions of these two units sample their resets too, which lint
+  // takes for a synchronous use
+  /* verilator lint_off SYNCASYNCNET */
+  logic                     moment_rst_n;
+  logic                     egress_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+  // The APB bridge also synchronizes the registers' reset as data
+  /* verilator lint_off SYNCASYNCNET */
+  logic                     regs_rst_n;
   /* verilator lint_on SYNCASYNCNET */
 
   // Register bus
@@ -178,6 +196,113 @@ module windhoek_pcd #(
     .sync_rst_n (core_rst_n)
   );
 
+  // Release each unit from a stage of its own, one edge after the
+  // synchronizer, so that only a one-cycle data path crosses the die and each
+  // recovery path starts beside its unit
+  pcd_reset_stage u_reset_ingress (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (ingress_rst_n)
+  );
+
+  pcd_reset_stage u_reset_cube_strong (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (cube_strong_rst_n)
+  );
+
+  pcd_reset_stage u_reset_cube_weak (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (cube_weak_rst_n)
+  );
+
+  pcd_reset_stage u_reset_sched (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (sched_rst_n)
+  );
+
+  pcd_reset_stage u_reset_whiten_strong (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (whiten_strong_rst_n)
+  );
+
+  pcd_reset_stage u_reset_whiten_weak (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (whiten_weak_rst_n)
+  );
+
+  pcd_reset_stage u_reset_lag_strong (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (lag_strong_rst_n)
+  );
+
+  pcd_reset_stage u_reset_lag_weak (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (lag_weak_rst_n)
+  );
+
+  pcd_reset_stage u_reset_centre (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (centre_rst_n)
+  );
+
+  pcd_reset_stage u_reset_notch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (notch_rst_n)
+  );
+
+  pcd_reset_stage u_reset_moment (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (moment_rst_n)
+  );
+
+  pcd_reset_stage u_reset_egress (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (egress_rst_n)
+  );
+
+  pcd_reset_stage u_reset_regs (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .unit_rst_n (regs_rst_n)
+  );
+
   // The bridge releases presetn through its own synchronizer
   pcd_apb u_apb (
     .pclk       (pclk),
@@ -191,7 +316,7 @@ module windhoek_pcd #(
     .apb_rdata  (apb_rdata),
     .apb_ready  (apb_ready),
     .apb_slverr (apb_slverr),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (regs_rst_n),
     .req        (bus_req),
     .addr       (bus_addr),
     .wdata      (bus_wdata),
@@ -203,7 +328,7 @@ module windhoek_pcd #(
 
   pcd_regs u_regs (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (regs_rst_n),
     .scan_en      (scan_en),
     .req          (bus_req),
     .addr         (bus_addr),
@@ -236,7 +361,7 @@ module windhoek_pcd #(
     .LANES (LANES)
   ) u_ingress (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (ingress_rst_n),
     .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
@@ -266,7 +391,7 @@ module windhoek_pcd #(
     .WRITE_PORTS (1)
   ) u_cube_strong (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (cube_strong_rst_n),
     .read_valid    (strong_read_valid),
     .read_half     (strong_read_half),
     .read_address  (strong_read_address),
@@ -282,7 +407,7 @@ module windhoek_pcd #(
     .LANES (LANES)
   ) u_sched (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (sched_rst_n),
     .phase               (phase),
     .full_valid          (full_valid),
     .full_half           (full_half),
@@ -324,7 +449,7 @@ module windhoek_pcd #(
     .INFO_W (STRONG_INFO_W)
   ) u_whiten_strong (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (whiten_strong_rst_n),
     .scan_en         (scan_en),
     .in_valid        (strong_data_valid),
     .in_first        (strong_data_first),
@@ -352,7 +477,7 @@ module windhoek_pcd #(
     .INFO_W (STRONG_INFO_W)
   ) u_lag_strong (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lag_strong_rst_n),
     .in_valid   (strong_white_valid),
     .in_first   (strong_white_first),
     .in_last    (strong_white_last),
@@ -373,7 +498,7 @@ module windhoek_pcd #(
     .INFO_W (STRONG_INFO_W)
   ) u_centre (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (centre_rst_n),
     .in_valid   (strong_lag_valid),
     .in_r0      (strong_lag_r0),
     .in_r1_re   (strong_lag_r1_re),
@@ -393,7 +518,7 @@ module windhoek_pcd #(
     .LANES (LANES)
   ) u_notch (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (notch_rst_n),
     .phase          (phase),
     .sr_valid       (strong_data_valid),
     .sr_first       (strong_data_first),
@@ -419,7 +544,7 @@ module windhoek_pcd #(
     .WRITE_PORTS (LANES)
   ) u_cube_weak (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (cube_weak_rst_n),
     .read_valid    (weak_read_valid),
     .read_half     (weak_read_half),
     .read_address  (weak_read_address),
@@ -436,7 +561,7 @@ module windhoek_pcd #(
     .INFO_W (WEAK_INFO_W)
   ) u_whiten_weak (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (whiten_weak_rst_n),
     .scan_en         (scan_en),
     .in_valid        (weak_data_valid),
     .in_first        (weak_data_first),
@@ -464,7 +589,7 @@ module windhoek_pcd #(
     .INFO_W (WEAK_INFO_W)
   ) u_lag_weak (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lag_weak_rst_n),
     .in_valid   (weak_white_valid),
     .in_first   (weak_white_first),
     .in_last    (weak_white_last),
@@ -483,7 +608,7 @@ module windhoek_pcd #(
 
   pcd_moment u_moment (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (moment_rst_n),
     .phase_odd    (phase[0]),
     .write_valid  (strong_valid),
     .write_parity (strong_info[0]),
@@ -503,7 +628,7 @@ module windhoek_pcd #(
 
   pcd_egress u_egress (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (egress_rst_n),
     .scan_en        (scan_en),
     .strong_valid   (strong_valid),
     .strong_r0      (strong_r0),

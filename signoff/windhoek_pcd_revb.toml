@@ -56,9 +56,9 @@ reason = "the core holds the answer while its acknowledge is high, and the bridg
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stages"]
+to = ["u_core_reset_sync.stages", "u_reset_*.stage"]
 modes = ["func"]
-reason = "core reset: asserted asynchronously, released through a two-stage reset synchronizer on clk"
+reason = "core reset: asserted asynchronously, released through a two-stage reset synchronizer on clk and then one stage per unit, whose data is the synchronizer's output"
 
 [[crossing]]
 scheme = "reset"
@@ -69,9 +69,9 @@ reason = "APB reset: asserted asynchronously, released through a two-stage reset
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.stages[1]"]
+from = ["u_reset_regs.stage"]
 modes = ["func"]
-reason = "the core's reset state reaches pclk through a synchronizer in the bridge, so that accesses end with apb_slverr while the core is in reset"
+reason = "the registers' reset state reaches pclk through a synchronizer in the bridge, so that accesses end with apb_slverr while the core is in reset"
 
 # Scan ports: budgets set by the project, about 40% of the period in each mode
 [[timing.port]]

@@ -87,11 +87,14 @@ set sram_halo 3.0
 # The west strip carries the ingress's write bus to four channel mouths, about 160 wires across any row
 set west_least_width 70.0
 
-# Units of each strip; the cubes' bank registers go to the channels
-set west_units {u_ingress}
-set middle_units {u_sched u_whiten_strong u_lag_strong u_centre u_notch u_moment u_apb u_regs}
-set east_units {u_whiten_weak u_lag_weak u_egress}
-set channel_units {u_cube_strong u_cube_weak}
+# Units of each strip, each with its reset stage; the cubes' bank registers go to the channels
+set west_units {u_ingress u_reset_ingress}
+set middle_units {
+    u_sched u_whiten_strong u_lag_strong u_centre u_notch u_moment u_apb u_regs
+    u_reset_sched u_reset_whiten_strong u_reset_lag_strong u_reset_centre u_reset_notch u_reset_moment u_reset_regs
+}
+set east_units {u_whiten_weak u_lag_weak u_egress u_reset_whiten_weak u_reset_lag_weak u_reset_egress}
+set channel_units {u_cube_strong u_cube_weak u_reset_cube_strong u_reset_cube_weak}
 
 # Ports by edge
 set west_ports {in_* clk rst_n}
