@@ -6,7 +6,8 @@ module pcd_cmul #(
   parameter int OUT_W  = 16,
   parameter int SHIFT  = 14,
   parameter bit SPLIT  = 1'b0,
-  parameter bit REGISTER_SUM = 1'b1
+  parameter bit REGISTER_SUM = 1'b1,
+  parameter int PRODUCT_STAGES = 1
 ) (
   input  logic                     clk,
   input  logic signed [DATA_W-1:0] in_re,
@@ -14,9 +15,10 @@ module pcd_cmul #(
 
   // The coefficient (wr, wi) comes as wr, wr + wi and wi - wr, from registers
   // loaded by the clock edge that takes in_re and in_im. The result appears
-  // three cycles after the data, four with SPLIT. With SPLIT and without
-  // REGISTER_SUM the last addition is left open for the caller's register,
-  // and the result comes with the third edge.
+  // three cycles after the data, four with SPLIT, and one more with
+  // PRODUCT_STAGES = 2. With SPLIT and without REGISTER_SUM the last addition
+  // is left open for the caller's register, and the result comes one edge
+  // sooner.
   input  logic signed [COEF_W-1:0] coef_cosine,
   input  logic signed [COEF_W-1:0] coef_sum,
   input  logic signed [COEF_W-1:0] coef_difference,
@@ -43,11 +45,60 @@ module pcd_cmul #(
     im_1 <= in_im;
   end
 
-  // Multiply
-  always_ff @(posedge clk) begin
-    shared_2 <= PROD_W'(total_1) * PROD_W'(coef_cosine);
-    re_2 <= PROD_W'(im_1) * PROD_W'(coef_sum);
-    im_2 <= PROD_W'(re_1) * PROD_W'(coef_difference);
+  // Multiply in one stage, or in two: partial products over the
+  // coefficient's low and high halves first, then their sums
+  if (PRODUCT_STAGES == 2) begin : g_partial
+    localparam int LOW_W = COEF_W / 2;
+    localparam int HIGH_W = COEF_W - LOW_W;
+    // Partial products keep only the bits that reach PROD_W
+    localparam int SHARED_LOW_W = (DATA_W + 1 + LOW_W < PROD_W) ? DATA_W + 1 + LOW_W : PROD_W;
+    localparam int SHARED_HIGH_W = (DATA_W + 1 + HIGH_W < PROD_W - LOW_W) ? DATA_W + 1 + HIGH_W : PROD_W - LOW_W;
+    localparam int TERM_LOW_W = (DATA_W + LOW_W < PROD_W) ? DATA_W + LOW_W : PROD_W;
+    localparam int TERM_HIGH_W = (DATA_W + HIGH_W < PROD_W - LOW_W) ? DATA_W + HIGH_W : PROD_W - LOW_W;
+
+    logic signed [LOW_W:0]              cosine_low;
+    logic signed [HIGH_W-1:0]           cosine_high;
+    logic signed [LOW_W:0]              sum_low;
+    logic signed [HIGH_W-1:0]           sum_high;
+    logic signed [LOW_W:0]              difference_low;
+    logic signed [HIGH_W-1:0]           difference_high;
+    logic signed [SHARED_LOW_W-1:0]     shared_low;
+    logic signed [SHARED_HIGH_W-1:0]    shared_high;
+    logic signed [TERM_LOW_W-1:0]       re_low;
+    logic signed [TERM_HIGH_W-1:0]      re_high;
+    logic signed [TERM_LOW_W-1:0]       im_low;
+    logic signed [TERM_HIGH_W-1:0]      im_high;
+
+    // Split each coefficient into an unsigned low half and a signed high half
+    assign cosine_low = {1'b0, coef_cosine[LOW_W-1:0]};
+    assign cosine_high = coef_cosine[COEF_W-1:LOW_W];
+    assign sum_low = {1'b0, coef_sum[LOW_W-1:0]};
+    assign sum_high = coef_sum[COEF_W-1:LOW_W];
+    assign difference_low = {1'b0, coef_difference[LOW_W-1:0]};
+    assign difference_high = coef_difference[COEF_W-1:LOW_W];
+
+    // Multiply by each half
+    always_ff @(posedge clk) begin
+      shared_low <= SHARED_LOW_W'(total_1) * SHARED_LOW_W'(cosine_low);
+      shared_high <= SHARED_HIGH_W'(total_1) * SHARED_HIGH_W'(cosine_high);
+      re_low <= TERM_LOW_W'(im_1) * TERM_LOW_W'(sum_low);
+      re_high <= TERM_HIGH_W'(im_1) * TERM_HIGH_W'(sum_high);
+      im_low <= TERM_LOW_W'(re_1) * TERM_LOW_W'(difference_low);
+      im_high <= TERM_HIGH_W'(re_1) * TERM_HIGH_W'(difference_high);
+    end
+
+    // Sum the halves into the whole products
+    always_ff @(posedge clk) begin
+      shared_2 <= (PROD_W'(shared_high) <<< LOW_W) + PROD_W'(shared_low);
+      re_2 <= (PROD_W'(re_high) <<< LOW_W) + PROD_W'(re_low);
+      im_2 <= (PROD_W'(im_high) <<< LOW_W) + PROD_W'(im_low);
+    end
+  end else begin : g_whole_product
+    always_ff @(posedge clk) begin
+      shared_2 <= PROD_W'(total_1) * PROD_W'(coef_cosine);
+      re_2 <= PROD_W'(im_1) * PROD_W'(coef_sum);
+      im_2 <= PROD_W'(re_1) * PROD_W'(coef_difference);
+    end
   end
 
   // Combine and round half up; with SPLIT the carry out of the rounded-off

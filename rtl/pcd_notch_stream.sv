@@ -244,12 +244,14 @@ module pcd_notch_stream #(
     .out_im (inverse4_im)
   );
 
-  // Recohere to the weak code; the last addition feeds the word register
+  // Recohere to the weak code; the last addition feeds the word register.
+  // Its 25 x 16 products take two stages, since one missed the clock.
   pcd_cmul #(
-    .DATA_W       (24),
-    .OUT_W        (24),
-    .SPLIT        (1'b1),
-    .REGISTER_SUM (1'b0)
+    .DATA_W         (24),
+    .OUT_W          (24),
+    .SPLIT          (1'b1),
+    .REGISTER_SUM   (1'b0),
+    .PRODUCT_STAGES (2)
   ) u_recohere (
     .clk             (clk),
     .in_re           (inverse4_re),
