@@ -109,11 +109,9 @@ module pcd_cmul #(
     logic signed [LOW_W-1:0] low_shared;
     logic signed [LOW_W-1:0] low_re;
     logic signed [LOW_W-1:0] low_im;
-    // Keep every operand bit, also those that a truncating caller never reads:
-    // a rounding mode that saturates the open sum needs its top bits.
-    (* keep *) logic signed [OUT_W-1:0] shared_3;
-    (* keep *) logic signed [OUT_W-1:0] re_3;
-    (* keep *) logic signed [OUT_W-1:0] im_3;
+    logic signed [OUT_W-1:0] shared_3;
+    logic signed [OUT_W-1:0] re_3;
+    logic signed [OUT_W-1:0] im_3;
     logic signed [1:0]       carry_re_3;
     logic [1:0]              carry_im_3;
 

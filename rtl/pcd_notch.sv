@@ -43,12 +43,13 @@ module pcd_notch #(
   localparam int SUB_W   = $clog2(SUB);
 
   // Latency of the short and the split complex multipliers, and of the octant
-  // rotation. The recohere takes one more stage for its products and leaves its
-  // last addition to the word register, so it ends with the other split ones.
+  // rotation. The recohere takes one more stage for its products, and its
+  // last addition ends at the sum registers ahead of the word register, so the
+  // word register takes its result one cycle after the other split ones.
   localparam int SHORT    = 3;
   localparam int WIDE     = 4;
   localparam int OCTANT   = 3;
-  localparam int RECOHERE = WIDE;
+  localparam int RECOHERE = WIDE + 1;
 
   // Cycles from a strong read to its words at the cube's output
   localparam int READ = 4;

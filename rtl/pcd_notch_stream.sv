@@ -244,8 +244,9 @@ module pcd_notch_stream #(
     .out_im (inverse4_im)
   );
 
-  // Recohere to the weak code; the last addition feeds the word register.
-  // Its 25 x 16 products take two stages, since one missed the clock.
+  // Recohere to the weak code; the last addition ends at the word register's
+  // sum registers. Its 25 x 16 products take two stages, since one missed the
+  // clock.
   pcd_cmul #(
     .DATA_W         (24),
     .OUT_W          (24),
