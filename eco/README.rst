@@ -16,11 +16,14 @@ Files
 
    * - File
      - Content
+   * - ``revb/rtl/``
+     - Revision B's copies of the RTL files that differ from ``rtl/``:
+       ``pcd_regs.sv`` (``CTRL.round``, one flop in ``u_regs``, and its
+       refusal while enabled or busy), ``pcd_notch_word.sv`` (the rounding)
+       and ``pcd_notch.sv`` and ``windhoek_pcd.sv``, which carry ``round``
    * - ``revb.patch``
-     - RTL change against ``rtl/``: ``CTRL.round`` (one flop in ``u_regs``,
-       bit 1 of ``CTRL``), its refusal while enabled or busy, the rounding in
-       ``pcd_notch_word``, and the recohere adder's operands brought out of
-       ``pcd_cmul`` and ``pcd_notch_stream`` to it
+     - The same change as a patch against ``rtl/``, written from ``revb/rtl/``
+       by ``make revb-patch``
    * - ``revb_bench.patch``
      - Testbench change against ``tb/windhoek_pcd_tb.sv``
    * - ``revb.mk``
@@ -37,46 +40,20 @@ The sign-off configuration is ``signoff/windhoek_pcd_revb.toml``.
 Rounding logic
 --------------
 
-The recohere's last adder (``in_re = shared - term_re + carry``, ``in_im =
-shared + term_im + carry``, with a carry of -1 to 2 from the rounded-off bits)
-is a ripple adder in revision A's layout, so its upper sum bits arrive too late
-for an increment and a clamp behind them. Revision B therefore reads only the
-sum's bits below ``SELECT`` (15), which arrive early, and adds the bits from
-``SELECT`` up again from the operand registers (``shared_3``, ``re_3`` and
-``im_3`` of ``u_recohere``), once for each carry into ``SELECT``:
+The recohere's last addition ends at two 24-bit sum registers in the word
+register unit (``sum_re`` and ``sum_im``), and the word register takes bits
+20:5 of them. Revision B rounds there: the cycle from the sum registers to the
+word register holds nothing in revision A but the truncation, so the rounding
+and the clamp fit in it without help from the recohere's operands. For I and
+Q alike, revision B adds one to bits 23:5 of the sum where the dropped bits
+4:0 exceed a half, or equal it with bit 5 set, and clamps the result to the
+16-bit range. The addition is one bit wider than bits 23:5, so that rounding
+the largest sum up cannot wrap. With ``round`` clear, the result is bits 20:5,
+as in revision A.
 
-- The low bits 14 to 5 are rounded with their own increment, which carries
-  into bit 15 only where they are all 1. The run of ones is taken from bit 5
-  up, in the order in which the ripple delivers the bits, two bits a step (the
-  odd steps branch off the chain), so that the chain has five gates for ten
-  bits and keeps up with the ripple; one gate a bit lagged behind it. The
-  rounding joins each bit last, because an increment that starts from the
-  rounding waits for every sum bit in turn.
-- The generate of bit 14 is added into the upper copies, so that the carry
-  left to select with is that of a two-operand sum, 0 or 1. That carry is the
-  kept sum bit 15 XOR the operands' bit 15 XOR that generate. It is never 1
-  together with the rounding's carry.
-- The select takes the copy with a carry of 1 where either carry is 1. The
-  clamp flags come from the two copies' bits 23 to 20, selected by the same
-  carry, so no flag waits for a sum bit above 15.
-
-The carry is kept sum bit 15 XOR an early term. In the layout, sum bit 15 is
-itself an XOR of the ripple's carry into bit 15 and an early term, so the cone
-planner (``scripts/eco_cones.py --reassociate``) joins the two early terms
-first and lets the ripple's carry into the last XOR: the select then waits
-for one XOR after the ripple in place of two. The equivalence check proves
-the result like any other cone.
-
-``(* keep *)`` holds the select's inputs (``carry``, ``below_carry`` and the
-clamp flags). Without it, synthesis folds the selected upper bits back into the
-kept sum bits, which the ECO would then take from the layout's slow ripple. It
-also holds the run of ones, which synthesis would otherwise start from the
-rounding again.
-
-``SELECT`` trades cells against timing: a higher one builds fewer upper bits
-twice but waits longer for the ripple. It must lie between 7 and 19. On the
-routed layout of run ``route_l1_r29``, 15 balances the ripple against the
-upper copies' own carry chains (``runs/eco_revb.rst``).
+The sum registers carry a keep attribute in both revisions. Revision A reads
+only bits 20:5 of them, and without it synthesis would drop bits 4:0 and 23:21,
+which the ECO must find in the routed revision A netlist.
 
 Building and testing
 --------------------
@@ -89,8 +66,11 @@ Run the targets from the repository root. ``REVB_BUILD`` is ``$(BUILD)_revb``
 
    * - Target
      - Result
+   * - ``make revb-patch``
+     - Writes ``revb.patch`` anew from ``revb/rtl/``
    * - ``make revb-rtl``
-     - Copies ``rtl/`` to ``$(REVB_BUILD)/rtl``, applies ``revb.patch`` and
+     - Copies ``rtl/`` to ``$(REVB_BUILD)/rtl``, applies ``revb.patch``,
+       checks that every patched file equals its copy in ``revb/rtl/`` and
        writes ``$(REVB_BUILD)/rtl/files.f``, which names the copies
    * - ``make revb-unit``
      - Builds and runs ``pcd_notch_word_tb`` in Verilator and ends with
@@ -106,11 +86,10 @@ Run the targets from the repository root. ``REVB_BUILD`` is ``$(BUILD)_revb``
    * - ``make revb``
      - ``revb-unit``, ``revb-unit-test`` and ``revb-bench``
 
-The RTL patch is made with ``diff -u`` against ``rtl/``. When a file that it
-touches changes in revision A, make the patched copy again by hand and write
-the patch anew, for example::
-
-   diff -u --label a/rtl/pcd_regs.sv --label b/rtl/pcd_regs.sv rtl/pcd_regs.sv NEW/pcd_regs.sv
+Revision B's sources are the files in ``revb/rtl/``. When you change one of
+them, or when a file that it copies changes in revision A, edit the copy in
+``revb/rtl/`` and run ``make revb-patch``. ``make revb-rtl`` fails while the
+patch is stale.
 
 Testbench
 ---------
@@ -150,16 +129,13 @@ records.
 Unit testbench
 --------------
 
-``pcd_notch_word_tb`` drives the recohere sums of I and Q, with the adder's
-operands split from each sum in four ways (all in one operand; a random shared
-term and carry; the low bits of both operands set, up to bit 6 to 20, with the
-largest carry, so that the carry out of those bits is 2; the shared term all
-ones with the smallest carry), and checks the word register after each edge
-against values given in the testbench: ties from even and odd values, just
-above and below a tie, each dropped bit alone, negative values and ties, the
-carry into bit 14, sums at and beyond +32,767 and -32,768, and the largest and
-smallest sums, each with ``round`` clear and set and with each split, on I and
-on Q against another case, into either half of the word while the other half
-holds. Then 20,000 random pairs, each with a random split, half of them near a
-tie or the 16-bit limits, are checked against the rule of the interface
+``pcd_notch_word_tb`` drives the recohere sums of I and Q for one cycle and
+other values in the next, since the sums are registered first, and checks the
+word register after the second edge against values given in the testbench:
+ties from even and odd values, just above and below a tie, each dropped bit
+alone, negative values and ties, a carry through the kept bits, sums at and
+beyond +32,767 and -32,768, and the largest and smallest sums, each with
+``round`` clear and set, on I and on Q against another case, into either half
+of the word while the other half holds. Then 20,000 random pairs, half of them
+near a tie or the 16-bit limits, are checked against the rule of the interface
 specification.

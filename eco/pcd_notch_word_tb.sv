@@ -13,9 +13,6 @@ module pcd_notch_word_tb;
   logic                   round = 1'b0;
   logic signed [IN_W-1:0] in_re = '0;
   logic signed [IN_W-1:0] in_im = '0;
-  logic signed [IN_W-1:0] shared = '0;
-  logic signed [IN_W-1:0] term_re = '0;
-  logic signed [IN_W-1:0] term_im = '0;
   logic [63:0]            word;
 
   pcd_notch_word #(
@@ -24,12 +21,9 @@ module pcd_notch_word_tb;
     .clk   (clk),
     .high  (high),
     .round (round),
-    .in_re   (in_re),
-    .in_im   (in_im),
-    .shared  (shared),
-    .term_re (term_re),
-    .term_im (term_im),
-    .word    (word)
+    .in_re (in_re),
+    .in_im (in_im),
+    .word  (word)
   );
 
   // Directed cases: recohere sum Z, then the expected I or Q with round clear
@@ -98,63 +92,29 @@ module pcd_notch_word_tb;
 
   always #5 clk = ~clk;
 
-  // Split each sum into the adder's operands: the shared term and the carry
-  // (-1 to 1 for I, 0 to 2 for Q) are chosen, and the other term follows.
-  // Split 2 sets the low bits of both operands, up to bit 6 to 20, and takes
-  // the largest carry, so that the carry out of those bits is 2 where the sum's
-  // low bits are 0.
-  task automatic split_sums(input logic signed [IN_W-1:0] re, input logic signed [IN_W-1:0] im, input int split,
-                            input logic [31:0] bits);
-    logic signed [IN_W-1:0] common;
-    int carry_re;
-    int carry_im;
-    case (split)
-      0: begin
-        common = '0;
-        carry_re = 0;
-        carry_im = 0;
-      end
-      1: begin
-        common = IN_W'(bits);
-        carry_re = int'(bits[25:24] % 2'd3) - 1;
-        carry_im = int'(bits[27:26] % 2'd3);
-      end
-      2: begin
-        common = IN_W'(bits) | ((IN_W'(1) << (6 + int'(bits[31:28] % 4'd15))) - IN_W'(1));
-        carry_re = 1;
-        carry_im = 2;
-      end
-      default: begin
-        common = '1;
-        carry_re = -1;
-        carry_im = 0;
-      end
-    endcase
-    shared = common;
-    term_re = common + IN_W'(carry_re) - re;
-    term_im = im - common - IN_W'(carry_im);
-  endtask
-
-  // Present one pair to one half, then check both halves after the edge
+  // Present one pair of sums to one half, then other values, since the sums
+  // are registered first; check both halves after the second edge
   task automatic apply(input logic signed [IN_W-1:0] re, input logic signed [IN_W-1:0] im, input bit rounding,
                        input bit upper, input logic [15:0] expect_re, input logic [15:0] expect_im, input string what,
-                       input int split = 0, input logic [31:0] bits = '0);
+                       input logic [31:0] bits = '0);
     logic [31:0] other;
     @(negedge clk);
     other = upper ? word[31:0] : word[63:32];
     in_re = re;
     in_im = im;
-    split_sums(re, im, split, bits);
     round = rounding;
     high = upper;
+    @(negedge clk);
+    in_re = IN_W'(bits);
+    in_im = IN_W'({bits[15:0], bits[31:16]});
     @(posedge clk);
     #1;
     checks++;
     if ((upper ? word[63:32] : word[31:0]) !== {expect_im, expect_re}) begin
       errors++;
       if (errors <= 20)
-        $display("UNIT FAIL %0s: round %0d, half %0d, split %0d, Z %0d and %0d gave I %0d Q %0d, expected I %0d Q %0d",
-                 what, rounding, upper, split, re, im, $signed(upper ? word[47:32] : word[15:0]),
+        $display("UNIT FAIL %0s: round %0d, half %0d, Z %0d and %0d gave I %0d Q %0d, expected I %0d Q %0d",
+                 what, rounding, upper, re, im, $signed(upper ? word[47:32] : word[15:0]),
                  $signed(upper ? word[63:48] : word[31:16]), $signed(expect_re), $signed(expect_im));
     end
     if ((upper ? word[31:0] : word[63:32]) !== other) begin
@@ -181,28 +141,26 @@ module pcd_notch_word_tb;
     checks = 0;
 
     // Directed cases on I and Q, each axis against another case, in both
-    // halves, with every split of the sums into operands
+    // halves, four times with other partners
     for (int pass = 0; pass < 16; pass++) begin
       bit rounding;
       bit upper;
-      int split;
       rounding = pass[0];
       upper = pass[1];
-      split = pass / 4;
       for (int n = 0; n < DIRECTED; n++) begin
         int m;
         m = (n + 7 * pass + 3) % DIRECTED;
         state = next(state);
         apply(IN_W'(cases[n][0]), IN_W'(cases[m][0]), rounding, upper,
               16'(cases[n][rounding ? 2 : 1]), 16'(cases[m][rounding ? 2 : 1]), $sformatf("directed case %0d", n),
-              split, state);
+              state);
         state = next(state);
         apply(IN_W'(cases[m][0]), IN_W'(cases[n][0]), rounding, !upper,
               16'(cases[m][rounding ? 2 : 1]), 16'(cases[n][rounding ? 2 : 1]), $sformatf("directed case %0d on Q", n),
-              split, state);
+              state);
       end
-      $display("directed cases, round %0d, first half %0s, split %0d: %0d checks, %0d errors", rounding,
-               upper ? "odd" : "even", split, checks, errors);
+      $display("directed cases, round %0d, first half %0s, pass %0d: %0d checks, %0d errors", rounding,
+               upper ? "odd" : "even", pass / 4, checks, errors);
     end
 
     // Random sums, half of them near the 16-bit limits or with a tie
@@ -223,7 +181,7 @@ module pcd_notch_word_tb;
       upper = state[21];
       state = next(state);
       apply(sums[0], sums[1], rounding, upper, expected_cut(sums[0], rounding), expected_cut(sums[1], rounding),
-            $sformatf("random pair %0d", n), int'(state[1:0]), next(state));
+            $sformatf("random pair %0d", n), next(state));
     end
     $display("random pairs: %0d checks in all, %0d errors", checks, errors);
 

@@ -4,6 +4,7 @@
 # in copies beside revision A's build. rtl/ and tb/ are never changed.
 REVB_BUILD ?= $(BUILD)_revb
 REVB_RTL_PATCH = eco/revb.patch
+REVB_SOURCES = $(sort $(wildcard eco/revb/rtl/*.sv))
 REVB_BENCH_PATCH = eco/revb_bench.patch
 REVB_RTL = $(patsubst rtl/%,$(REVB_BUILD)/rtl/%,$(RTL_FILES))
 REVB_BENCH_FILE = $(REVB_BUILD)/tb/windhoek_pcd_tb.sv
@@ -11,17 +12,32 @@ REVB_BENCH_RUNS = $(BENCH_RUNS) round
 REVB_UNIT_TOP = pcd_notch_word_tb
 REVB_UNIT_BUILD = $(REVB_BUILD)/unit
 
-.PHONY: revb revb-rtl revb-bench revb-bench-sim revb-unit revb-unit-test
+.PHONY: revb revb-rtl revb-patch revb-bench revb-bench-sim revb-unit revb-unit-test
 
 revb: revb-unit revb-unit-test revb-bench
 
-# Copy the RTL and apply the patch; files.f names the copies
+# Write the patch anew from the revision B sources, one file at a time against rtl/
+revb-patch:
+	@{ echo "Revision B's RTL against rtl/, written by make revb-patch from eco/revb/rtl/"; \
+	  for file in $(notdir $(REVB_SOURCES)); do \
+	    diff -u --label a/rtl/$$file --label b/rtl/$$file rtl/$$file eco/revb/rtl/$$file; \
+	    [ $$? -le 1 ] || exit 2; \
+	  done; } > $(REVB_RTL_PATCH).new
+	mv $(REVB_RTL_PATCH).new $(REVB_RTL_PATCH)
+	@echo "revb.patch: $(words $(REVB_SOURCES)) files"
+
+# Copy the RTL and apply the patch; files.f names the copies. Each patched
+# file must equal its source in eco/revb/rtl, or the patch is stale.
 revb-rtl: $(REVB_BUILD)/rtl/files.f
-$(REVB_BUILD)/rtl/files.f: rtl/files.f $(RTL_FILES) $(REVB_RTL_PATCH)
+$(REVB_BUILD)/rtl/files.f: rtl/files.f $(RTL_FILES) $(REVB_RTL_PATCH) $(REVB_SOURCES)
 	@rm -rf $(REVB_BUILD)/rtl
 	@mkdir -p $(REVB_BUILD)
 	cp -r rtl $(REVB_BUILD)/rtl
 	patch -d $(REVB_BUILD) -p1 --no-backup-if-mismatch < $(REVB_RTL_PATCH)
+	@for file in $(notdir $(REVB_SOURCES)); do \
+	  cmp -s $(REVB_BUILD)/rtl/$$file eco/revb/rtl/$$file || \
+	    { echo "$(REVB_RTL_PATCH) is stale for $$file: run make revb-patch"; exit 1; }; \
+	done
 	sed -e 's:^rtl/:$(REVB_BUILD)/rtl/:' rtl/files.f > $@.new
 	mv $@.new $@
 
