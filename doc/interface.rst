@@ -27,8 +27,32 @@ Clocks and resets
      - APB reset, active low.
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain, so logic leaves reset two edges of its own
-clock after the port rises.
+synchronizer in its own domain. The core reset then passes one more register
+for each unit, placed beside the unit and cleared by ``rst_n`` itself, so
+every core unit is in reset from the moment ``rst_n`` falls and all of them
+leave it together, one ``clk`` edge after the synchronizer. The edges below
+are counted from the first rising edge at which the port is seen high. Where
+the port rises within the synchronizer's setup window, release can come one
+edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Reset
+     - Reset ends at
+     - First edge with effect
+   * - ``u_ingress``, ``u_cube_strong``, ``u_cube_weak``, ``u_sched``,
+       ``u_whiten_strong``, ``u_whiten_weak``, ``u_lag_strong``,
+       ``u_lag_weak``, ``u_centre``, ``u_notch``, ``u_moment``,
+       ``u_egress``, ``u_regs``
+     - ``rst_n``
+     - third ``clk`` edge
+     - fourth ``clk`` edge
+   * - ``u_apb``
+     - ``presetn``
+     - second ``pclk`` edge
+     - third ``pclk`` edge
 
 While ``rst_n`` is low, ``in_ready`` and ``rec_valid`` are low and every
 core register returns to its reset value, including all configuration
@@ -36,11 +60,15 @@ registers. Segments in flight and records not yet delivered are lost, and the
 ingress then waits for a new segment, as Input stream describes. The APB
 side keeps running: an access whose access phase starts while the core is in
 reset, or that is waiting on the core when ``rst_n`` falls, ends with
-``apb_slverr`` high and has no effect. The core's reset state reaches
-``pclk`` through a synchronizer, so an access that starts within five
-``pclk`` cycles after ``rst_n`` rises may also end with ``apb_slverr``. Such
-an access has no effect. Any access that ends without ``apb_slverr`` has had
-its full effect.
+``apb_slverr`` high and has no effect. The reset state of ``u_regs`` reaches
+``pclk`` through a synchronizer, so the bridge never sees the core out of
+reset before the registers are. An access that starts within five ``pclk``
+cycles after ``rst_n`` rises may therefore also end with ``apb_slverr``: the
+registers leave reset at most four ``clk`` periods (30.8 ns) after
+``rst_n`` rises, the edge that the synchronizer may miss included, and the
+``pclk`` synchronizer takes up to three ``pclk`` edges (60 ns) more, 91 ns
+in all. Such an access has no effect. Any access that
+ends without ``apb_slverr`` has had its full effect.
 
 While ``presetn`` is low, ``apb_ready`` and ``apb_slverr`` are low and the
 APB bridge returns to idle. The core keeps processing. A write under way when
@@ -53,7 +81,11 @@ Both resets must stay low for at least 100 ns (five ``pclk`` cycles, thirteen
 the ``pclk`` synchronizer, which needs three ``pclk`` edges, and for every
 pipeline to be cleared, which is immediate because every valid and state
 register has an asynchronous reset. Data registers that only hold a value
-across a handshake have no reset. The two resets may be asserted in any order
+across a handshake have no reset. The units' reset registers leave the
+minimum unchanged. They are cleared by ``rst_n`` at once, like every other
+core register, and they only hold the core's reset state low for one more
+``clk`` cycle after ``rst_n`` rises, which gives the ``pclk`` synchronizer
+more time to see it, not less. The two resets may be asserted in any order
 and overlap in any way.
 
 Ports

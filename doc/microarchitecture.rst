@@ -85,14 +85,60 @@ The four words of a read are passed on as one 256-bit bus, bank 0 in bits
 Weak pass and weak-cube slots
 -----------------------------
 
-The recohere multiplier leaves its final addition to the notch output word
-register: that register takes bits 20:5 of the sum of the multiplier's
-third-stage operands, and no register holds the whole sum. So the operand
-bits below bit 5 stay in the netlist, and revision B can round half to even
-there. Bits 23:21 of the operands are read by nothing in revision A, but
-saturation in revision B needs them, so the third-stage operand registers
-carry a keep attribute and stay whole in the netlist. The recohere takes
-three cycles, where the other split multipliers take four.
+The recohere forms each of its three 25 x 16 real products in two stages:
+partial products over the coefficient's unsigned low byte and signed high
+byte, registered, then their sum. Its last addition ends at two 24-bit sum
+registers in the word register unit (``u_word.sum_re`` and ``u_word.sum_im``),
+and the word register takes bits 20:5 of them, so its input is only the
+truncation. Bits 4:0 and 23:21 of the sums are read by nothing in revision A,
+but revision B rounds and saturates from them, so the sum registers carry a
+keep attribute and stay whole in the netlist.
+
+The notch pipeline is timed by the constants below, in ``pcd_notch``. The
+alignment delay holds the kernel's first decision on a gate's centre at
+``SLOT + 34`` cycles after the slot start, plus one cycle where needed so that
+every weak word completes on an even phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Meaning
+     - One lane
+     - Two lanes
+   * - ``SHORT``
+     - Complex multiply of the forward stages 0 and 1
+     - 3
+     - 3
+   * - ``WIDE``
+     - Split complex multiply of the inverse stages 3 and 4
+     - 4
+     - 4
+   * - ``OCTANT``
+     - Octant rotation
+     - 3
+     - 3
+   * - ``RECOHERE``
+     - Recohere input to the word register's input (two product stages,
+       the carry split, the sum registers)
+     - 5
+     - 5
+   * - ``ALIGN``
+     - Alignment delay ahead of the forward transform
+     - 34
+     - 28
+   * - ``TO_KERNEL``
+     - Forward transform input to the kernel
+     - 121
+     - 65
+   * - ``TO_WORD``
+     - Kernel to the word register's input
+     - 141
+     - 79
+   * -
+     - Strong read 0 of a gate to its first weak-cube write
+     - 298
+     - 174
 
 ``u_notch`` writes the weak half of the segment's parity gate by gate and
 pulses ``gate_done`` when the last word of a gate has been presented to the
@@ -217,10 +263,18 @@ table resets asynchronously to ``RESET``.
 Unit ports
 ----------
 
-All units take ``clk`` and ``rst_n`` (the synchronized core reset, active
-low, asynchronous assertion). Units that hold a configuration table also
-take ``scan_en``. Buses below are packed, element 0 in the low bits.
-``INFO_W`` is a parameter carried through a unit unchanged.
+All units take ``clk`` and ``rst_n`` (the unit's own core reset, active
+low, asynchronous assertion). Each unit's reset comes from its own
+``pcd_reset_stage`` (``u_reset_<unit>``, for example ``u_reset_notch``): one
+flop beside the unit, cleared by the ``rst_n`` port and loaded from the core
+reset synchronizer, so every unit leaves reset on the same edge, one after the
+synchronizer, and the only path across the die is a one-cycle data path into
+each stage. In test mode the stage passes the port through. ``pcd_apb``
+synchronizes the reset of ``u_regs`` as its ``core_rst_n``.
+
+Units that hold a configuration table also take ``scan_en``. Buses below are
+packed, element 0 in the low bits. ``INFO_W`` is a parameter carried through a
+unit unchanged.
 
 ``pcd_whiten #(LANES, INFO_W)``
 
@@ -407,9 +461,8 @@ synchronizes ``req``, acts on its rising edge (the edge detector resets to
 registers without reset, raises ``ack`` together with ``rdata``, and drops it
 once ``req`` has fallen. It answers ``err`` without effect to a
 table write while ``enable`` or ``busy`` is set. ``pcd_apb`` synchronizes
-``ack`` and the
-core reset level ``core_rst_n``; while the latter is low, it ends every
-access with ``apb_slverr`` and drops ``req``.
+``ack`` and the reset level of ``u_regs`` (``core_rst_n``); while the latter
+is low, it ends every access with ``apb_slverr`` and drops ``req``.
 
 ``pcd_regs`` outputs: ``enable``, ``scode``, ``wcode`` (192 each, code
 phase of pulse ``p`` in bits ``6p+5 : 6p``), the write strobes

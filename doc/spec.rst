@@ -108,7 +108,7 @@ period of strong pass, the notch pipeline (a little over two gate slots), the
 last gate's weak read (one gate slot) and the weak whitening, sums and record
 (about 40 cycles), so about 2,330 to 2,410 cycles at two lanes, within the
 4,300 that the chip's beam scheduler allows. The workload bench run measures
-both figures, and gives 4,556 cycles of latency at one lane.
+both figures, and gives 4,557 cycles of latency at one lane.
 
 Widths
 ------
@@ -150,8 +150,16 @@ sees the request, so every read-back path across the die starts at a flop
 beside its table.
 
 Both resets are asserted asynchronously and released by a two-flop
-synchronizer in their own domain. In test mode the synchronizers pass the
-port through, so the tester controls reset during scan. Minimum lengths and
+synchronizer in their own domain. The core reset then passes one more flop
+for each unit (``u_reset_ingress`` to ``u_reset_regs``), placed beside the
+unit and cleared by ``rst_n`` itself. Every core unit therefore enters reset
+as soon as ``rst_n`` falls and leaves it on the third ``clk`` edge after
+``rst_n`` rises, all on the same edge. The path from the synchronizer across
+the die is an ordinary one-cycle path into each unit's flop, and every
+recovery path, the enables of the table clock gates included, starts beside
+its unit. The APB bridge takes the core's reset state from the flop of
+``u_regs``. In test mode the synchronizers and the unit flops pass the port
+through, so the tester controls reset during scan. Minimum lengths and
 the effect of each reset are stated in ``interface.rst``.
 
 In ``shift`` mode both clocks run at 25 MHz with ``scan_en`` and
@@ -240,6 +248,42 @@ The floorplan stage draws this die and core, frozen, and no longer derives
 them from the netlist. Later RTL changes move the starting utilization
 instead: 63.4% at the 100,486 cells of commit ``474aa44`` (the read half
 registers and the registered table read-back).
+
+Each RTL change after the freeze, with the reason that its commit names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Read half registered in each cube channel, each table's read-back
+       registered beside the table
+     - Run ``route_l1_r8`` overflowed at the weak column's east channel
+       mouths, and sign-off missed setup by 0.044 ns from
+       ``u_whiten_weak.u_coef.memory`` to ``u_regs.rdata``
+   * - The whole recohere sum kept at the word register
+     - Synthesis dropped sum bits 4:0 and 23:21, which revision B's rounding
+       and saturation read
+   * - One reset flop beside each core unit (``pcd_reset_stage``)
+     - Run ``route_l1_r34`` missed core reset recovery into
+       ``u_whiten_weak.u_coef`` by 0.601 ns, and on ``route_l1_r31`` the core
+       reset reached the clock gate of ``u_egress.u_leak`` with 0.042 ns to
+       spare, through a long buffer chain across the die
+   * - The recohere's products in two stages
+     - Run ``route_l1_r32b`` missed setup by 0.555 ns from
+       ``u_notch.recohere_coef[17]`` to ``u_recohere.re_2[32]``, through a
+       25 x 16 multiply in one stage
+   * - Sum registers ahead of the notch output word register
+     - Run ``route_l1_r34`` missed setup by 0.409 ns from
+       ``u_recohere.g_split.carry_re_3[1]`` to ``u_word.word[47]``, and
+       revision B's rounding on the open sum left 28 ps in sign-off
+
+The last three changes add 248 registers (13 reset flops, 187 partial
+product bits and 48 sum bits) and 1,001 cells. Synthesis gives 101,487 cells
+with the SRAMs, 21,749 registers and 1.825 mm2 of standard cells before scan
+(``make synth``, against 100,486, 21,501 and 1.803 mm2). Scaled from that
+area, the starting utilization is about 64.2%, an estimate until the
+floorplan stage measures it.
 
 Floorplan
 ---------
@@ -412,3 +456,12 @@ and 325.0 um for the Q cones, so 44 I cells are legalized outside their box
 (``runs/eco_revb.rst``). The register's 64 flops spread over 205 x 110 um in
 that layout, and the wires from the freed rows to them take most of revision
 B's setup margin, which is 28 ps in sign-off.
+
+The site figures above belong to the carry-select rounding on the layout of
+``route_l1_r33``. The recohere's sums are now registered ahead of the word
+register, so revision B rounds straight from those registers, in a cycle that
+holds only the truncation in revision A (``eco/README.rst``). Synthesized
+whole, revision B has 130 more cells in the word register unit than revision
+A, 93 more in all (101,580 cells, 21,750 registers). Its ECO size and the
+room that ``make check-eco-site`` asks for are measured again on the next
+routed layout.
