@@ -5,8 +5,10 @@ Revision B rounds the weak samples half to even, with saturation, in the notch
 output word register (``u_notch.g_stream[0].u_word``) when ``CTRL.round`` is
 set. Revision A truncates there. The interface specification states the rule
 and when a write of ``CTRL.round`` is refused. Revision A's RTL and testbench
-stay as they are: revision B is built from copies of them with the patches in
-this folder applied, so both revisions build from one checkout.
+stay as they are. Revision B's sources are whole copies of the files that
+differ, in ``revb/``; the patches in this folder are written from them, and
+make applies the patches to copies of ``rtl/`` and ``tb/`` and fails unless
+the result equals ``revb/``. Both revisions build from one checkout.
 
 Files
 -----
@@ -24,12 +26,16 @@ Files
    * - ``revb.patch``
      - The same change as a patch against ``rtl/``, written from ``revb/rtl/``
        by ``make revb-patch``
+   * - ``revb/tb/windhoek_pcd_tb.sv``
+     - Revision B's testbench, with the ``round`` run
    * - ``revb_bench.patch``
-     - Testbench change against ``tb/windhoek_pcd_tb.sv``
+     - The same change against ``tb/windhoek_pcd_tb.sv``, written by
+       ``make revb-patch``
    * - ``revb.mk``
      - Make targets, included from the top ``Makefile``
    * - ``design_revb.json``
-     - Design description for sign-off, naming the patched copies
+     - Design description for sign-off, naming ``rtl/`` and the sources in
+       ``revb/``
    * - ``pcd_notch_word_tb.sv``
      - Unit testbench of the word register
    * - ``revb_unit_faults.sed``

@@ -1,32 +1,32 @@
 {
   "top": "windhoek_pcd",
   "files": [
-    "build/windhoek_pcd_revb/rtl/pcd_sync.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_reset_sync.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_reset_stage.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_clock_gate.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_table.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_sram_512x64.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_sram_256x32.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_apb.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_regs.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_ingress.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_cube.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_sched.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_whiten.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_lag.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_centre.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_cmul.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_notch_phasor.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_notch_butterfly.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_notch_kernel.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_notch_octant.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_notch_stream.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_notch_word.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_notch.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_moment.sv",
-    "build/windhoek_pcd_revb/rtl/pcd_egress.sv",
-    "build/windhoek_pcd_revb/rtl/windhoek_pcd.sv"
+    "rtl/pcd_sync.sv",
+    "rtl/pcd_reset_sync.sv",
+    "rtl/pcd_reset_stage.sv",
+    "rtl/pcd_clock_gate.sv",
+    "rtl/pcd_table.sv",
+    "rtl/pcd_sram_512x64.sv",
+    "rtl/pcd_sram_256x32.sv",
+    "rtl/pcd_apb.sv",
+    "eco/revb/rtl/pcd_regs.sv",
+    "rtl/pcd_ingress.sv",
+    "rtl/pcd_cube.sv",
+    "rtl/pcd_sched.sv",
+    "rtl/pcd_whiten.sv",
+    "rtl/pcd_lag.sv",
+    "rtl/pcd_centre.sv",
+    "rtl/pcd_cmul.sv",
+    "rtl/pcd_notch_phasor.sv",
+    "rtl/pcd_notch_butterfly.sv",
+    "rtl/pcd_notch_kernel.sv",
+    "rtl/pcd_notch_octant.sv",
+    "rtl/pcd_notch_stream.sv",
+    "eco/revb/rtl/pcd_notch_word.sv",
+    "eco/revb/rtl/pcd_notch.sv",
+    "rtl/pcd_moment.sv",
+    "rtl/pcd_egress.sv",
+    "eco/revb/rtl/windhoek_pcd.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,7 +56,7 @@
   "bench": {
     "top": "windhoek_pcd_tb",
     "files": [
-      "build/windhoek_pcd_revb/tb/windhoek_pcd_tb.sv"
+      "eco/revb/tb/windhoek_pcd_tb.sv"
     ],
     "inc": [],
     "data": [

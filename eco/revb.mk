@@ -1,11 +1,14 @@
 # Revision B: rounding in the notch output word register
 
-# Revision B is revision A's RTL and testbench with the patches in eco/ applied,
-# in copies beside revision A's build. rtl/ and tb/ are never changed.
+# Revision B's sources are eco/revb/rtl/ and eco/revb/tb/: whole copies of the
+# files that differ from revision A. The patches in eco/ are written from them,
+# and make applies the patches to copies of rtl/ and tb/ beside revision A's
+# build, which must come out equal to the sources. rtl/ and tb/ are never changed.
 REVB_BUILD ?= $(BUILD)_revb
 REVB_RTL_PATCH = eco/revb.patch
 REVB_SOURCES = $(sort $(wildcard eco/revb/rtl/*.sv))
 REVB_BENCH_PATCH = eco/revb_bench.patch
+REVB_BENCH_SOURCE = eco/revb/tb/windhoek_pcd_tb.sv
 REVB_RTL = $(patsubst rtl/%,$(REVB_BUILD)/rtl/%,$(RTL_FILES))
 REVB_BENCH_FILE = $(REVB_BUILD)/tb/windhoek_pcd_tb.sv
 REVB_BENCH_RUNS = $(BENCH_RUNS) round
@@ -16,7 +19,7 @@ REVB_UNIT_BUILD = $(REVB_BUILD)/unit
 
 revb: revb-unit revb-unit-test revb-bench
 
-# Write the patch anew from the revision B sources, one file at a time against rtl/
+# Write the patches anew from the revision B sources, one file at a time against rtl/ and tb/
 revb-patch:
 	@{ echo "Revision B's RTL against rtl/, written by make revb-patch from eco/revb/rtl/"; \
 	  for file in $(notdir $(REVB_SOURCES)); do \
@@ -25,6 +28,10 @@ revb-patch:
 	  done; } > $(REVB_RTL_PATCH).new
 	mv $(REVB_RTL_PATCH).new $(REVB_RTL_PATCH)
 	@echo "revb.patch: $(words $(REVB_SOURCES)) files"
+	@{ echo "Revision B's testbench against tb/, written by make revb-patch from eco/revb/tb/"; \
+	  diff -u --label a/tb/windhoek_pcd_tb.sv --label b/tb/windhoek_pcd_tb.sv tb/windhoek_pcd_tb.sv $(REVB_BENCH_SOURCE); \
+	  [ $$? -le 1 ] || exit 2; } > $(REVB_BENCH_PATCH).new
+	mv $(REVB_BENCH_PATCH).new $(REVB_BENCH_PATCH)
 
 # Copy the RTL and apply the patch; files.f names the copies. Each patched
 # file must equal its source in eco/revb/rtl, or the patch is stale.
@@ -41,12 +48,13 @@ $(REVB_BUILD)/rtl/files.f: rtl/files.f $(RTL_FILES) $(REVB_RTL_PATCH) $(REVB_SOU
 	sed -e 's:^rtl/:$(REVB_BUILD)/rtl/:' rtl/files.f > $@.new
 	mv $@.new $@
 
-# Copy the testbench and apply its patch
-$(REVB_BENCH_FILE): tb/windhoek_pcd_tb.sv $(REVB_BENCH_PATCH)
+# Copy the testbench and apply its patch, which must give the revision B source
+$(REVB_BENCH_FILE): tb/windhoek_pcd_tb.sv $(REVB_BENCH_PATCH) $(REVB_BENCH_SOURCE)
 	@rm -rf $(REVB_BUILD)/tb
 	@mkdir -p $(REVB_BUILD)/tb
 	cp tb/windhoek_pcd_tb.sv $(REVB_BUILD)/tb/
 	patch -d $(REVB_BUILD) -p1 --no-backup-if-mismatch < $(REVB_BENCH_PATCH)
+	@cmp -s $@ $(REVB_BENCH_SOURCE) || { echo "$(REVB_BENCH_PATCH) is stale: run make revb-patch"; rm -f $@; exit 1; }
 
 # Run the testbench on revision B through tb/bench.mk, in a build folder of its own
 REVB_BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk BENCH_RTL="$(REVB_RTL)" \

@@ -1,3 +1,4 @@
+Revision B's testbench against tb/, written by make revb-patch from eco/revb/tb/
 --- a/tb/windhoek_pcd_tb.sv
 +++ b/tb/windhoek_pcd_tb.sv
 @@ -125,6 +125,7 @@
@@ -38,7 +39,7 @@
      $readmemh({folder, "counts.hex"}, count_lines);
  
      // Count the lines of each file
-@@ -885,6 +887,7 @@
+@@ -887,6 +889,7 @@
    task automatic run_workload();
      longint segment_cycles = 0;
      watchdog_cycles = 40000;
@@ -46,7 +47,7 @@
      load_case("weather");
      if (!case_clean || tag_count < 4) fail("case weather: needs at least four whole segments");
      power_up();
-@@ -892,7 +895,7 @@
+@@ -894,7 +897,7 @@
      gap_percent = 0;
      program_case(1'b0);
      start_stream(0, tag_count, CHECK_EXACT);
@@ -55,7 +56,7 @@
      wait_stream(6000);
      check_counters(case_segments, case_satcnt, case_frameerr, "after the weather case");
      wait_idle("after the weather case");
-@@ -1011,9 +1014,9 @@
+@@ -1013,9 +1016,9 @@
        check_all_registers("read-write field");
      end
      write_register(CTRL, 32'hFFFF_FFFF);
@@ -67,7 +68,7 @@
  
      // Address bits 1:0 are ignored
      write_register(12'(LEAK + 3), 32'hA5C3_0F96);
-@@ -1672,6 +1675,94 @@
+@@ -1780,6 +1783,94 @@
      check_counters(1, 0, dropped, "after the segment that follows the reset");
    endtask
  
@@ -162,7 +163,7 @@
    // Main sequence
    initial begin
      #0.5;
-@@ -1688,6 +1779,7 @@
+@@ -1796,6 +1887,7 @@
        "reset_both": run_reset_both();
        "config": run_config();
        "reset_input": run_reset_input();
