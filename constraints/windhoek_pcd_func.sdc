@@ -21,8 +21,14 @@ if {$::clock_tree_built} {
 }
 
 # Hold the test controls off
-# Functional use has test_mode low, so reset bypass and clock-gate test enables are static here.
-set_case_analysis 0 [get_ports test_mode]
+# Functional use has test_mode low, so reset bypass and clock-gate test enables are static here. The layout
+# flow frees test_mode as it frees scan_en, since held constant its net to the reset stages across the die
+# was left unbuffered (1.507 ns of slew at sign-off on run route_l1_r43).
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    set_max_delay 20.0 -from [get_ports test_mode]
+}
 # The layout flow sets scan_enable_free to 1 so that scan_en gets a buffer tree and the shift paths get hold repair.
 if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     # Functional use has scan_en low, so every scan flop captures its D input.

@@ -53,7 +53,7 @@ proc read_physical_libraries {} {
     }
 }
 
-# The layout flow leaves scan_en free, so that it gets a buffer tree and the shift paths get hold repair
+# The layout flow leaves scan_en and test_mode free, so that they get buffered and the shift paths get hold repair
 proc read_constraints {} {
     set ::scan_enable_free 1
     read_sdc $::func_sdc
