@@ -136,5 +136,16 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set cts_max_skew 0.15
+# Top of the core clock tree: its buffers, and its nets on the upper signal layers at twice width and spacing
+set clock_top_cell sg13g2_buf_16
+set clock_top_layers Metal4-Metal5
+set clock_top_ndr_layers Metal4:Metal5
+set clock_top_ndr_width *2
+set clock_top_ndr_spacing *2
+# Sinks of a tap at most: four levels of eight below it, with the leaves about seven full
+set clock_tap_sinks 2048
+# Cell that delays a short branch of the top, and its delay at the slow corner in ns
+set clock_trim_cell sg13g2_buf_2
+set clock_trim_delay 0.11
 # Tree levels by which an SRAM clock pin leads its bank registers
-set sram_clock_lead_levels 3
+set sram_clock_lead_levels 2
