@@ -397,6 +397,32 @@ if {$sram_count != 18} {
 }
 line ""
 
+# Measure the clock tree's share of power, at the typical corner only
+# No simulation activity is read: clocks toggle every cycle and other inputs take 0.1 transitions a cycle.
+if {$corner eq "typ"} {
+    note "power at the typical corner"
+    set_power_activity -input -activity 0.1
+    set power_file $out_dir/clock_power_typ.json
+    report_power -format json > $power_file
+    set in [open $power_file]
+    set power [read $in]
+    close $in
+    # Take each group's total from the JSON text; the place-and-route tool's Tcl has no JSON package
+    foreach group {Clock Total} {
+        if {![regexp "\"$group\": *\\{\[^\\}\]*\"total\": *(\[-0-9.eE+\]+)" $power -> value]} {
+            error "clock report: no $group total in $power_file"
+        }
+        set group_power($group) $value
+    }
+    set clock_power $group_power(Clock)
+    set total_power $group_power(Total)
+    line "Power at the typical corner, clocks toggling every cycle, other inputs at 0.1 transitions a cycle (W)"
+    line [format "  clock tree %.4f of %.4f total, %.1f%%" $clock_power $total_power [expr {100.0 * $clock_power / $total_power}]]
+    line ""
+    set power_share [format "clock tree power %.4f W of %.4f W, %.1f%% (typical corner)" $clock_power $total_power \
+        [expr {100.0 * $clock_power / $total_power}]]
+}
+
 # Write the report
 if {[llength $failures] == 0} {
     line "CLOCK REPORT PASS"
@@ -415,6 +441,9 @@ foreach clock_name {clk pclk} {
 }
 if {[llength $leads] > 0} {
     note [format "SRAM lead min %.3f, max %.3f ns over %d SRAMs" [lindex $leads 0] [lindex $leads end] [llength $leads]]
+}
+if {[info exists power_share]} {
+    note $power_share
 }
 foreach text $failures {
     note "FAIL $text"
