@@ -161,4 +161,4 @@ set clock_tap_sinks 2048
 set clock_trim_cell sg13g2_buf_2
 set clock_trim_delay 0.11
 # Tree levels by which an SRAM clock pin leads its bank registers
-set sram_clock_lead_levels 2
+set sram_clock_lead_levels 3
