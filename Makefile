@@ -49,7 +49,7 @@ units: $(BUILD)/1_synth.v
 # Floorplan, scan flops and pins
 floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/sums/floorplan.sum: $(BUILD)/1_synth.v $(BLOCK_SETUP) flow/lib/floorplan.tcl flow/$(TOP)/floorplan.tcl \
-		flow/$(TOP)/scan.tcl flow/$(TOP)/pins.tcl FORCE
+		flow/$(TOP)/scan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/spares.tcl FORCE
 	$(call content_sum,)
 $(BUILD)/2_floorplan.odb: $(BUILD)/sums/floorplan.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/2_floorplan.log flow/lib/floorplan.tcl > /dev/null

@@ -45,12 +45,15 @@ $(SCAN_BUILD)/netlist.txt: FORCE
 	@echo $(abspath $(SCAN_NETLIST)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Flops that the chains must hold in a netlist: every flop but the spare ones, which stay off the chains
+chain_flops = $$(( $$(grep -cE '^ *sg13g2_s?df' $(1)) - $$(grep -cE '^ *sg13g2_s?df[^ ]* +spare_' $(1)) ))
+
 # Copy of the netlist with one link cut: the middle scan flop takes 0 in place of its chain input
 $(SCAN_BUILD)/broken.v: $(SCAN_NETLIST) $(SCAN_BUILD)/netlist.txt
 	@mkdir -p $(dir $@)
-	@cut=$$(( $$(grep -cE '^ *sg13g2_s?df' $<) / 2 )); \
+	@cut=$$(( $(call chain_flops,$<) / 2 )); \
 	echo "cutting the chain input of scan flop $$cut of $<"; \
-	awk -v cut=$$cut '/\.SCD\(/ && ++seen == cut { sub(/\.SCD\([^)]*\)/, ".SCD(1\047b0)"); found = 1 } { print } \
+	awk -v cut=$$cut '/\.SCD\(/ && !/\.SCD\(spare_/ && ++seen == cut { sub(/\.SCD\([^)]*\)/, ".SCD(1\047b0)"); found = 1 } { print } \
 		END { exit !found }' $< > $@.new
 	@mv $@.new $@
 
@@ -73,7 +76,8 @@ endef
 # Run the bench: $(1) netlist, $(2) binary, $(3) log
 define scan_run
 	@start=$$(date +%s); \
-	$(2) +flops=$$(grep -cE '^ *sg13g2_s?df' $(1)) +seed=$(SCAN_SEED) $(SCAN_PLUSARGS) \
+	echo "scan: $$(grep -cE '^ *sg13g2_s?df[^ ]* +spare_' $(1)) spare flops left off the chains"; \
+	$(2) +flops=$(call chain_flops,$(1)) +seed=$(SCAN_SEED) $(SCAN_PLUSARGS) \
 		+verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) > $(3) 2>&1; \
 	status=$$?; \
 	grep -e '^scan: chain' -e '^scan: balance' -e '^scan: .*flops' -e '^scan: FAIL' -e '^SCAN' $(3); \

@@ -16,6 +16,9 @@ source $block_dir/floorplan.tcl
 source $block_dir/scan.tcl
 scan_swap
 
+# Spare cell groups, after the swap, which would take their flops for plain ones
+source $block_dir/spares.tcl
+
 # Pins by edge
 source $block_dir/pins.tcl
 

@@ -217,6 +217,75 @@ proc keep_eco_room {pattern area} {
         [expr {$width * $height}] $flops $pattern $x0 $y0 $x1 $y1]
 }
 
+# Move each spare cell group that a revision B room covers to the nearest rows clear of every hard blockage
+# The groups are fixed at the floorplan, before placement shows where the room goes. A group keeps its x and moves
+# by whole rows, taking the orientation of its new row.
+proc covered {area boxes} {
+    lassign $area x0 y0 x1 y1
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+proc clear_spares_from_rooms {} {
+    set block [ord::get_db_block]
+    set blockages {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+            dict lappend groups $group $inst
+        }
+    }
+    set spare_boxes {}
+    dict for {group cells} $groups {
+        set x0 [tcl::mathfunc::min {*}[lmap inst $cells { [$inst getBBox] xMin }]]
+        set x1 [tcl::mathfunc::max {*}[lmap inst $cells { [$inst getBBox] xMax }]]
+        set box [[lindex $cells 0] getBBox]
+        dict set spare_boxes $group [list $x0 [$box yMin] $x1 [$box yMax]]
+    }
+    dict for {group cells} $groups {
+        lassign [dict get $spare_boxes $group] x0 y0 x1 y1
+        if {![covered [list $x0 $y0 $x1 $y1] $blockages]} {
+            continue
+        }
+        set others [dict values [dict remove $spare_boxes $group]]
+        set rows {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] <= $x0 && [$box xMax] >= $x1} {
+                lappend rows [list [expr {abs([$box yMin] - $y0)}] [$box yMin] [$box yMax] [$row getOrient]]
+            }
+        }
+        foreach row [lsort -integer -index 0 $rows] {
+            lassign $row distance row_y0 row_y1 orient
+            set area [list $x0 $row_y0 $x1 $row_y1]
+            if {[covered $area $blockages] || [covered $area $others]} {
+                continue
+            }
+            foreach inst $cells {
+                lassign [$inst getLocation] x y
+                $inst setPlacementStatus PLACED
+                $inst setOrient $orient
+                $inst setLocation $x $row_y0
+                $inst setPlacementStatus FIRM
+            }
+            dict set spare_boxes $group $area
+            flow_note [format "place: spare group %d moved %.2f um out of a revision B room" $group \
+                [expr {($row_y0 - $y0) / double([$block getDbUnitsPerMicron])}]]
+            break
+        }
+    }
+}
+
 # Give each group of nearby constant inputs a tie cell of its own
 # Synthesis ties the unused reset pins of about 20,000 flops to one tie net, and buffering that net builds a
 # forest of buffers, inverters and long wires that no timing check sees, whose slew sign-off still judges.
@@ -352,6 +421,7 @@ scan_restitch
 foreach {pattern area} $eco_rooms {
     keep_eco_room $pattern $area
 }
+clear_spares_from_rooms
 foreach flop $pin_registers {
     $flop setPlacementStatus PLACED
 }

@@ -91,8 +91,9 @@ proc clock_port {term} {
     return ""
 }
 
+# Spare flops are dont_touch and stay off the chains
 proc is_scan_flop {inst} {
-    string match sg13g2_sdf* [[$inst getMaster] getName]
+    expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
 }
 
 # Flop that drives the D pin of a flop, through nothing but wire

@@ -109,6 +109,35 @@ set scan_twins {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
+# Spare cells
+# Groups stand on this pitch over every strip and along every column slot, and every point of the rows must have a
+# complete group within spare_reach, measured as a wire runs and around the SRAMs
+set spare_pitch 180.0
+set spare_reach 195.0
+# Cells of a group in their order along its row; the flop is the scan twin that the swap uses
+set spare_mix {
+    tie_low_a sg13g2_tielo
+    flop      sg13g2_sdfrbpq_1
+    mux2      sg13g2_mux2_1
+    tie_low_b sg13g2_tielo
+    inv       sg13g2_inv_2
+    buf       sg13g2_buf_2
+    nor2      sg13g2_nor2_1
+    xor2      sg13g2_xor2_1
+    tie_high  sg13g2_tiehi
+    nand2     sg13g2_nand2_1
+    aoi21     sg13g2_a21oi_1
+    oai21     sg13g2_o21ai_1
+}
+# Tie cell of the group that each cell's inputs go to, at most 8 inputs a tie
+# The flop's clock, reset, data and scan pins all go low, so it holds 0 and never switches.
+set spare_ties {tie_low_a 0 tie_low_b 0 tie_high 1}
+set spare_inputs {
+    flop tie_low_a mux2 tie_low_a
+    inv tie_low_b buf tie_low_b nor2 tie_low_b xor2 tie_low_b
+    nand2 tie_high aoi21 tie_high oai21 tie_high
+}
+
 # Placement and timing
 # Fence the west and east strips to their units
 set strip_fences 1
