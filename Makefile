@@ -115,7 +115,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/merge_gds.py
 	@grep "merge_gds:" $(BUILD)/logs/gds.log | tail -1
 
 # The whole sign-off, and the project's own checks of the routed layout
-signoff: final gds $(BUILD)/reports/6_route_short.txt check-routed check-eco-site scan scan-test xreset xreset-netlist clock-report-routed
+signoff: final gds $(BUILD)/reports/6_route_short.txt check-routed check-eco-site check-spares scan scan-test xreset xreset-netlist \
+		clock-report-routed
 	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt $(BUILD)/reports/6_route_short.txt signoff/pending
 	python3 scripts/check_slack.py $(BUILD)/reports/6_final_figures.txt signoff/pending
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)
@@ -193,6 +194,25 @@ check-eco-site-test:
 	@grep -q "FAIL revision B site: 1 clock leaves drive the output word register, the least loaded with 8" $(BUILD)/reports/check_eco_bad.txt
 	@echo "check_eco_site fails on the bad site, as it must"
 
+# A complete spare group within reach of every point of the rows
+SPARES_RUN = FLOW_BLOCK=flow/$(TOP) openroad -exit -no_init -no_splash
+check-spares: $(BUILD)/6_final.odb
+	CHECK_DEF=$(BUILD)/6_final.def CHECK_REPORT=$(BUILD)/reports/check_spares.txt $(SPARES_RUN) scripts/check_spares.tcl
+
+# The spare check must fail on a copy of the layout without one of its channel groups
+check-spares-test: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	CHECK_DEF=$(BUILD)/6_final.def DROP_DEF=$(BUILD)/reports/spares_bad.def $(SPARES_RUN) scripts/drop_spare_group.tcl \
+		> $(BUILD)/reports/spares_bad_drop.log 2>&1 || { tail -20 $(BUILD)/reports/spares_bad_drop.log; exit 1; }
+	@grep "drop_spare_group:" $(BUILD)/reports/spares_bad_drop.log
+	@if CHECK_DEF=$(BUILD)/reports/spares_bad.def CHECK_REPORT=$(BUILD)/reports/check_spares_bad.txt \
+		$(SPARES_RUN) scripts/check_spares.tcl > $(BUILD)/reports/check_spares_bad.log 2>&1; then \
+		echo "check_spares passed a layout without one spare group"; exit 1; fi
+	@grep -q "FAIL [1-9][0-9]* of [0-9]* points of the rows lie farther than" $(BUILD)/reports/check_spares_bad.txt
+	@grep "points of the rows" $(BUILD)/reports/check_spares_bad.txt
+	@rm -f $(BUILD)/reports/spares_bad.def
+	@echo "check_spares fails on the layout without one spare group, as it must"
+
 # Constraints and taps on the placed design, in every mode
 early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/4_place.def --out $(BUILD)/early
@@ -222,7 +242,8 @@ clean:
 FORCE:
 
 # Continuous integration: model, bench, coverage, mutants, and the flow through detailed routing
-.PHONY: ci ci-model ci-bench ci-revb ci-flow-serial ci-flow check-slack-test check-route-test check-routed check-eco-site check-eco-site-test
+.PHONY: ci ci-model ci-bench ci-revb ci-flow-serial ci-flow check-slack-test check-route-test check-routed check-eco-site check-eco-site-test \
+	check-spares check-spares-test
 # The benches of both revisions run beside the flow, on four threads each
 ci:
 	$(MAKE) --no-print-directory -j 4 ci-model ci-bench ci-revb ci-flow-serial
@@ -243,8 +264,8 @@ ci-revb:
 	$(MAKE) --no-print-directory revb-unit revb-unit-test revb-rtl $(REVB_BENCH_FILE) BENCH_THREADS=4
 	signoff run signoff/$(TOP)_revb.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)_revb/signoff_front
 
-ci-flow: final gds $(BUILD)/reports/6_route_short.txt check-test check check-routed check-eco-site check-eco-site-test early equiv check-slack-test \
-		check-route-test scan scan-test xreset xreset-test
+ci-flow: final gds $(BUILD)/reports/6_route_short.txt check-test check check-routed check-eco-site check-eco-site-test check-spares \
+		check-spares-test early equiv check-slack-test check-route-test scan scan-test xreset xreset-test
 	python3 scripts/check_slack.py $(BUILD)/reports/4_place_figures.txt signoff/pending setup
 	python3 scripts/check_slack.py $(BUILD)/reports/5_cts_figures.txt signoff/pending
 	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt $(BUILD)/reports/6_route_short.txt signoff/pending
