@@ -175,6 +175,11 @@ proc buffer_port_pins {} {
                 }
             }
         }
+        # Keep the buffer from repair
+        # The setup repairs of the tree and route stages took out the buffers of apb_sel, apb_enable and in_first on
+        # the first layout with spare cells and wired each port straight to a gate, which sign-off's port buffer
+        # check fails.
+        $buffer setDoNotTouch 1
         lappend buffers $buffer
     }
     flow_note "place: [llength $buffers] port buffers put beside their pins"
