@@ -114,6 +114,8 @@ set scan_twins {
 # complete group within spare_reach, measured as a wire runs and around the SRAMs
 set spare_pitch 180.0
 set spare_reach 195.0
+# Rows above and below each SRAM that hold no group, since the bank registers spread over about five rows there
+set spare_clear_rows 5
 # Cells of a group in their order along its row; the flop is the scan twin that the swap uses
 set spare_mix {
     tie_low_a sg13g2_tielo

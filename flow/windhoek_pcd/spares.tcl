@@ -158,6 +158,18 @@ foreach slot $slots {
 # Rows already stop at the SRAM halos and the keep-out; hard blockages and other groups are kept clear of. Rows
 # are tried in order of their distance from the target, up and across.
 set taken $hard_blockages
+
+# Keep the rows above and below every SRAM clear for its bank registers
+# A strip's target on a moment SRAM first took the row in front of its pins, and the legalizer pushed two of its
+# capture flops across the SRAM, where their read data nets broke the capacitance limit.
+dict for {key spans} $stacks {
+    foreach box $spans {
+        lassign $box x0 y0 x1 y1
+        set clearance [expr {$spare_clear_rows * $row_height}]
+        lappend taken [list [expr {$x0 - $sram_halo}] [expr {$y0 - $clearance}] [expr {$x1 + $sram_halo}] \
+            [expr {$y1 + $clearance}]]
+    }
+}
 proc free_spot {x y region} {
     lassign $region rx0 ry0 rx1 ry1
     set candidates {}
