@@ -81,3 +81,6 @@ route_l1_r33,1,final,0.127,0.0,0.038,3933 crowded gcells; 4 gcell edges short,0 
 route_l1_r34,1,final,-0.409,-2.4,0.045,4689 crowded gcells; 0 gcell edges short,0 router markers after mending,,as route_l1_r33 on the second draw (PLACE_SEED=2); placement +0.335 ns; tree stage -0.601 ns on reset recovery into u_whiten_weak; 1432 violations foretold; 8 detailed passes in 2.7 min on 4 threads; three mending rounds; recohere output (u_recohere.g_split.carry_re_3 to u_word.word[47]) -0.409 ns and reset recovery -0.045 ns
 eco_revb_r33,1,eco,-0.616,-8.2,0.037,,0 router markers,,"revision B ECO on route_l1_r33 (ECO stage of 49d428d on 8 threads): 347 cells added (29 of them repair buffers), 37 removed, none of the layout moved or resized, 529 nets rerouted; transition and fanout repair of the new nets, sizing along the worst path, I cones in the north row; sign-off -0.491 ns setup on 23 endpoints; electrical and frozen pass; scan (21502 flops) and reset runs pass; equivalent (exit 0); the same stage with the I cones in the south row (f79aecb) gave -0.739 ns in the flow and -0.583 ns in sign-off"
 eco_revb_r33b,1,eco,-0.104,-0.3,0.037,,0 router markers,,"revision B ECO on route_l1_r33 (ECO stage and patch of 049d4c3 on 8 threads): 338 cells added (24 of them repair buffers), 40 removed, none of the layout moved or resized, 521 nets rerouted; ripple carry joined last, cone groups packed into their boxes, run of ones two bits a step; sign-off +0.028 ns setup; scan (21502 flops) and reset runs pass; equivalent (exit 0)"
+spares_r1,1,final,0.390,0.0,0.040,985 crowded gcells,0 router markers after mending,2375600,"flow of e2bc455 with 125 spare groups fixed at the floorplan; sign-off subset FAIL on port buffers: repair removed those of apb_sel, apb_enable and in_first"
+spares_r2,1,final,-0.030,-0.0,0.049,4146 crowded gcells,0 router markers after mending,2401200,"as spares_r1 with the port buffers dont_touch (2a18318); sign-off subset FAIL on capacitance: two capture flops of moment bank 1 pushed across the SRAM by a group in front of its pins (83.32 fF against 64)"
+spares_r3,1,final,0.148,0.0,0.044,4152 crowded gcells,0 router markers after mending,2400900,"as spares_r2 with five rows kept clear above and below every SRAM (7be23cb); sign-off subset FAIL on clk port skew 1.058 ns at slow (31 of 914 port registers, u_ingress.u_scode.read_data); electrical passes"
