@@ -9,13 +9,31 @@ source flow/lib/common.tcl
 
 set failures 0
 set findings {}
-proc finding {ok text} {
+proc finding {ok text {key ""}} {
     set word [expr {$ok ? "pass" : "FAIL"}]
-    if {!$ok} {
+    if {!$ok && $key ne "" && [pending_reason $key] ne ""} {
+        set word "FAIL (listed in signoff/pending: [pending_reason $key])"
+    } elseif {!$ok} {
         incr ::failures
     }
     lappend ::findings "$word $text"
     puts "check_floorplan: $word $text"
+}
+
+# Reason of a signoff/pending row, or nothing
+proc pending_reason {key} {
+    if {![file exists signoff/pending]} {
+        return ""
+    }
+    set handle [open signoff/pending]
+    set reason ""
+    foreach line [split [read $handle] "\n"] {
+        if {[lindex [split $line] 0] eq $key} {
+            set reason [string trim [string range $line [string length $key] end]]
+        }
+    }
+    close $handle
+    return $reason
 }
 
 # Settings that the flow must keep
@@ -38,7 +56,8 @@ proc box_of {box} {
 }
 
 # Utilization: standard-cell area over the core less SRAMs and keep-out
-proc utilization {keepout} {
+# Spare groups count only where the caller asks, since the 62% sizes the outline from the design's own cells.
+proc utilization {keepout {with_spares 1}} {
     set block [ord::get_db_block]
     set cells 0.0
     set macros 0.0
@@ -47,6 +66,8 @@ proc utilization {keepout} {
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macros [expr {$macros + $area}]
+        } elseif {!$with_spares && [string match spare_* [$inst getName]]} {
+            continue
         } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
             set cells [expr {$cells + $area}]
         }
@@ -76,13 +97,16 @@ finding [expr {abs($ratio - 1.4) < 0.01}] [format "die %.1f x %.1f um at %.3f:1"
 # Utilization: 62% when the floorplan is made, and room left after repair once placed
 set used [utilization $keepout]
 if {$::env(CHECK_STAGE) eq "floorplan"} {
-    finding [expr {abs($used - 0.62) <= 0.02}] [format "start utilization %.1f%% (62%% within 2 points)" [expr {100 * $used}]]
+    set design_used [utilization $keepout 0]
+    finding [expr {abs($design_used - 0.62) <= 0.02}] [format \
+        "start utilization %.1f%% without the spare cells, %.1f%% with them (62%% within 2 points)" \
+        [expr {100 * $design_used}] [expr {100 * $used}]] start_utilization
 } else {
     finding [expr {$used >= 0.60 && $used <= 0.80}] [format "placed utilization %.1f%% (60 to 80%%)" [expr {100 * $used}]]
 }
 
 # Cell density by region of the plan, once placed
-# These figures are notes for the specification's strip sizes; the 65% of the plan cannot hold in the frozen die.
+# The 65% of the plan cannot hold in the frozen die; routed, every region must stay within region_density_limit.
 proc region_density {region} {
     set block [ord::get_db_block]
     set rows 0.0
@@ -133,10 +157,16 @@ if {$::env(CHECK_STAGE) ne "floorplan" && [file exists $plan_file]} {
             "weak column channels" [list $weak_x0 $weak_bottom $weak_x1 $plan_core_y1] \
             "east strip" [list $weak_x1 $plan_keep_y1 $plan_core_x1 $plan_core_y1]] {
         lassign [region_density $region] cells rows
-        set text [format "%s: %.0f um2 of cells in %.0f um2 of rows, %.1f%%" $name $cells $rows \
-            [expr {$rows > 0 ? 100.0 * $cells / $rows : 0.0}]]
-        puts "check_floorplan: note $text"
-        lappend ::findings "note $text"
+        set density [expr {$rows > 0 ? $cells / $rows : 0.0}]
+        set text [format "%s: %.0f um2 of cells in %.0f um2 of rows, %.1f%%" $name $cells $rows [expr {100.0 * $density}]]
+        # Hold every region to the density limit once routed; the placed figures are notes
+        if {$::env(CHECK_STAGE) eq "routed"} {
+            finding [expr {$density <= $region_density_limit}] \
+                [format "%s (at most %.0f%%)" $text [expr {100.0 * $region_density_limit}]] region_density
+        } else {
+            puts "check_floorplan: note $text"
+            lappend ::findings "note $text"
+        }
     }
 }
 

@@ -175,12 +175,15 @@ proc buffer_port_pins {} {
                 }
             }
         }
-        # Keep the buffer from repair
-        # The setup repairs of the tree and route stages took out the buffers of apb_sel, apb_enable and in_first on
-        # the first layout with spare cells and wired each port straight to a gate, which sign-off's port buffer
-        # check fails.
-        $buffer setDoNotTouch 1
         lappend buffers $buffer
+    }
+    # Keep the buffers from repair, once every port has its own
+    # The setup repairs of the tree and route stages took out the buffers of apb_sel, apb_enable and in_first on
+    # the first layout with spare cells and wired each port straight to a gate, which sign-off's port buffer
+    # check fails. Two output ports on one net hand the first port's buffer on to the second's, so the buffers
+    # are held only after the loop (run route_l1_r48 stopped on that).
+    foreach buffer $buffers {
+        $buffer setDoNotTouch 1
     }
     flow_note "place: [llength $buffers] port buffers put beside their pins"
     return $buffers

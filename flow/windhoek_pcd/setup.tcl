@@ -72,6 +72,8 @@ set die_height 2082.78
 set aspect_ratio 1.4
 set start_utilization 0.62
 set strip_density_limit 0.65
+# Row density that every region must keep after routing
+set region_density_limit 0.80
 # Share of the channel halves next to the middle strip that its logic takes (about half on run route_l1_r40)
 set channel_share 0.5
 set die_margin 10.0
