@@ -79,10 +79,12 @@ set channel_share 0.5
 set die_margin 10.0
 set keepout_width 400.0
 set keepout_height 300.0
-# Rows between the weak column and the keep-out
-# The weak column's lowest channel opens above the keep-out, so nothing needs rows beside it, and every micron
-# there is taken from the middle strip. The column's halo stands against the keep-out's edge.
-set keepout_corridor 0.0
+# Gap between the weak column and the keep-out
+# The weak column's lowest channel opens above the keep-out, so no rows are needed there, but the band under
+# the column reaches the east strip only through this gap: with none, a scan_en buffer in the band drove the
+# east strip around the column, with 1.316 ns of slew (run route_l1_r46). 20 um leaves no row and about 40
+# tracks on each vertical layer.
+set keepout_corridor 20.0
 set channel_min 80.0
 # Both columns stack their pairs down from the top edge with their backs this many rows apart. The strong column
 # gives all the height that its pairs leave to its channels; the weak column keeps a band under its lowest pair.
