@@ -347,6 +347,10 @@ finding [expr {[llength $high] == 0}] "signal pins on Metal1 to Metal5 [lrange $
 finding [expr {$wires_above == 0}] "no signal wire above Metal5 ($wires_above paths)"
 
 # Scan chains, once placed: each scan input feeds a scan flop and each scan output comes from one, through buffers
+# Buffers and inverters followed from a scan port to its chain's end flop
+# Repair may rebuffer an end flop's output on its way to a far port: on run route_l1_r52 ten buffers and
+# inverters stood between u_centre.out_valid and scan_out[6]. The scan shift run proves each chain in full.
+set chain_trace_depth 16
 proc is_buffer {inst} {
     regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
 }
@@ -359,7 +363,7 @@ proc feeds_scan_flop {net depth} {
         if {[[$term getMTerm] getName] eq "SCD"} {
             return 1
         }
-        if {$depth < 8 && [is_buffer $inst]} {
+        if {$depth < $::chain_trace_depth && [is_buffer $inst]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [feeds_scan_flop [$out getNet] [expr {$depth + 1}]]} {
                     return 1
@@ -378,7 +382,7 @@ proc from_scan_flop {net depth} {
         if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
             return 1
         }
-        if {$depth < 8 && [is_buffer $inst]} {
+        if {$depth < $::chain_trace_depth && [is_buffer $inst]} {
             set in [$inst findITerm A]
             if {[$in getNet] ne "NULL" && [from_scan_flop [$in getNet] [expr {$depth + 1}]]} {
                 return 1

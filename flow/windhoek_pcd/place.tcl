@@ -68,7 +68,7 @@ if {$strip_fences} {
 # channel's mouths, while a net between strips can cross the column on Metal5. Only cells whose loads are in a
 # strip already and at most fence_join_reach away move, so a buffered net keeps its chain and its driver's wire
 # grows little; repair runs again on the nets that grew. Buffers into scan inputs and port buffers stay, since
-# the chain check follows at most eight buffers from a scan port.
+# the chain check follows at most sixteen buffers from a scan port.
 proc join_fences {} {
     set block [ord::get_db_block]
     set reach [expr {$::fence_join_reach * [$block getDbUnitsPerMicron]}]

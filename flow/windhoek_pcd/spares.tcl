@@ -145,9 +145,11 @@ foreach strip $strips {
         }
     }
 }
+# A slot takes a group for every pitch of its length or part of one: on run route_l1_r49, four groups along the
+# band under the weak column left its rows beside the keep-out 206.4 um from the nearest group.
 foreach slot $slots {
     lassign $slot x0 y0 x1 y1
-    set count [grid_count [expr {$x1 - $x0}]]
+    set count [expr {max(1, int(ceil(($x1 - $x0) / $spare_pitch)))}]
     for {set i 0} {$i < $count} {incr i} {
         set share [expr {$i % 2 ? 0.75 : 0.25}]
         lappend targets [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $count}] [expr {$y0 + $share * ($y1 - $y0)}] $slot]
