@@ -10,7 +10,10 @@ R4 are from a second review of the RTL against the plan. F1 to F8 come from a
 reading of the first routed layout (run ``route_l1_r8``) and its sign-off, E1
 and E2 from the runs that closed it and revision B's ECO, and
 P1 to P5 from a review of the plan as those findings changed it, by a reviewer
-who had no part in it.
+who had no part in it. G1 to G9 come from a reading of release 1.1's runs
+and a clean build of it, and V1 to V13 from a review of the release 1.2 plan
+(strips, spare cells, clock and reset distribution) by a reviewer who had no
+part in it.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +321,187 @@ who had no part in it.
      - None: the ports' buffers drive the long wires, and the ends sit on the
        ungated ``pclk`` tree, so only the chain's length grows.
      - Scan shift run through all 16 chains of the routed netlist
+   * - G1
+     - Release 1.1's closing layout (``route_l1_r33``) routes its middle strip
+       at 94.4% of its rows and the band under the weak column at 95.4%,
+       while the east strip holds 45.6%; revision B's site was 95% full and
+       the second draw missed setup in the same strip.
+     - serious
+     - ``u_lag_strong`` and ``u_centre`` moved into the east strip (66 and 98
+       nets cross the weak column on Metal5), the corridor beside the
+       keep-out dropped, the middle and east strips sized for equal density.
+       The middle strip still ends at 85.3% (``route_l1_r49``), since its notch registers must
+       stay between the two columns' mouths; moving ``u_whiten_strong`` too
+       did not route. Listed in ``signoff/pending`` (``region_density``).
+     - ``scripts/check_floorplan.tcl`` on the routed layout;
+       ``runs/strips.rst`` (``route_l1_r40`` to ``route_l1_r43``)
+   * - G2
+     - The base layers hold no spare cells, so any change after tapeout needs
+       new base layers.
+     - serious
+     - Spare groups of 12 cells (inverter, buffer, NAND2, NOR2, AOI21, OAI21,
+       XOR2, MUX2, a scan flop with reset, three ties) on a 180 um pitch over
+       every strip and SRAM slot, placed FIXED and do-not-touch at the
+       floorplan stage; every point of the rows within 195 um of a complete
+       group.
+     - ``make check-spares`` and ``make check-spares-test`` (fails with one
+       channel group removed); ``runs/spares.rst``
+   * - G3
+     - The tool built the clock tree from stock settings: 14 to 19 levels on
+       the signed-off draw, 24 to 37 on others, 2.621 to 3.160 ns of
+       insertion and 0.539 ns of skew at the slow corner.
+     - serious
+     - A fixed top of four ``buf_16`` levels from the ``clk`` pin to one tap
+       per region (tiles of at most 2,048 sinks in the strips, one tap per
+       channel and band, one per clock gate), on Metal4 and Metal5 at twice
+       width and spacing, local trees below each tap, and delay chains that
+       balance the taps. Insertion stays above the 2.2 ns aimed at (see the
+       specification's clock tree section).
+     - ``make clock-report-routed``; ``runs/clock_tree.rst``
+   * - G4
+     - Closure depended on the draw: ``route_l1_r34`` missed setup by
+       0.409 ns (recohere sum into the word register), ``route_l1_r32b`` by
+       0.555 ns (recohere multiply, 34 cells deep), and the core reset's
+       recovery into ``u_whiten_weak.u_coef`` by 0.601 ns at the tree stage.
+     - serious
+     - The recohere multiply takes two stages, its sum ends in a register
+       ahead of the word register, and each unit leaves reset through a
+       reset stage of its own beside it (``pcd_reset_stage``), so no recovery
+       path into a unit's registers crosses a column.
+     - Three draws through the final stage with setup and hold met in the
+       flow: ``route_l1_r49``, ``route_l1_r50`` (``PLACE_SEED=2``),
+       ``route_l1_r51`` (``PLACE_SEED=3``); reset bench runs
+   * - G5
+     - Revision B's sign-off setup was +0.028 ns: its rounding started from
+       revision A's single-drive ripple sum, and 44 of its cells did not fit
+       the freed rows beside the word register.
+     - serious
+     - The sum registers ahead of the word register leave the rounding a
+       whole cycle in both revisions, so revision B's RTL differs from A only
+       by the rounding and ``CTRL.round``, and the ECO adds only those.
+     - Revision B's ECO on the release 1.2 layout (``runs/eco_revb.rst``)
+   * - G6
+     - The integration notes gave no clock insertion delay to balance the
+       chip's tree against.
+     - minor
+     - ``doc/integration.rst`` gives the least and greatest insertion of
+       ``clk`` and ``pclk`` at each corner. The Liberty views' arcs include
+       the tree: their setup, hold and clock-to-output figures equal flat
+       timing with the register's clock arrival within 1 ps.
+     - ``runs/power.rst`` and the views' read-back
+   * - G7
+     - Revision B's ``[frozen]`` reason said that the sizing slid layout
+       gates within their row, while the ECO moved none.
+     - minor
+     - The reason states what the ECO does: it adds the rounding and the
+       new flop and removes the dead gates, and moves or resizes no cell of
+       the layout.
+     - Sign-off's ``frozen`` check of revision B
+   * - G8
+     - Nothing said where the 218.5 mW of revision A went.
+     - minor
+     - ``make power-report`` splits the workload power by clock tree,
+       registers, SRAMs, logic, hold and delay cells and ties, and counts the
+       hold and delay cells.
+     - ``runs/power.rst``
+   * - G9
+     - From a clean checkout, ``make -k signoff-revb`` ended sign-off's
+       design, bench, coverage, power and ir checks in ERROR: the patched
+       testbench was made only by the ``revb-bench`` recipes.
+     - serious
+     - ``signoff-revb`` builds every file that its configuration names;
+       revision B's RTL and testbench are committed sources in ``eco/revb/``,
+       from which the patches are written, and ``eco/design_revb.json`` names
+       only committed files.
+     - Sign-off's lock and design checks of revision B; the make recipe's
+       comparison of the patched copies with ``eco/revb/``
+   * - V1
+     - ``pcd_lag`` squares its input in the cycle it arrives; moved east, the
+       whitened samples cross at least 791 um of Metal5 over SRAMs, which
+       could leave the lag paths near 0 ns.
+     - serious
+     - None needed as measured: on ``route_l1_r40`` and later runs the lag
+       paths across the weak column are not among the worst paths.
+     - Setup of the routed draws
+   * - V2
+     - Each reset stage is cleared straight from ``rst_n``, and sign-off's
+       reset scheme lets the raw reset reach only synchronizer chains.
+     - serious
+     - None needed as measured: sign-off's crossings check passes with the
+       stages listed under the core reset's entry (``route_l1_r43``).
+     - Sign-off's crossings check
+   * - V3
+     - A spare group with one tie-low cell would drive 26 inputs against the
+       fanout limit of 8.
+     - serious
+     - Three ties a group (two tie-low, one tie-high), none driving more than
+       8 inputs.
+     - Sign-off's electrical check
+   * - V4
+     - Constant spare outputs, unclocked spare flops and registers absent
+       from the RTL could fail structure, constrained and equivalence.
+     - serious
+     - None needed as measured: structure, constrained and equivalence pass
+       with the spares present (``runs/spares.rst``); the procedure for
+       using a spare flop gives its clock, reset and scan connections.
+     - Sign-off's structure, constrained, equiv and rtl checks
+   * - V5
+     - On a 180 um grid one weak channel always misses a grid row, so its
+       middle lies 345 um from a group.
+     - serious
+     - Every channel and the band get their own line of groups.
+     - ``make check-spares`` (farthest point under 195 um)
+   * - V6
+     - The plan's middle strip lands near 81% with the spares and the new
+       registers, and the narrowed corridor drops its rows into the
+       crowded band.
+     - serious
+     - The corridor keeps 20 um and no row, as the band's only way into the
+       east strip (without it a ``scan_en`` net broke the slew limit on
+       ``route_l1_r46``); the band routes at 78.2%. The middle strip's miss
+       is listed (row G1).
+     - ``scripts/check_floorplan.tcl`` on the routed layout
+   * - V7
+     - Widening the middle strip moves the weak column and the moment SRAMs.
+     - minor
+     - Stated: they stand 40.3 um further east; the strong column and the
+       pins stay.
+     - Specification and integration notes
+   * - V8
+     - One tree level gives only 0.13 to 0.19 ns of SRAM clock lead.
+     - minor
+     - The SRAM clocks hang three levels above their capture registers'
+       leaf, as in release 1.1.
+     - ``make clock-report-routed`` (SRAM lead)
+   * - V9
+     - Taps placed at sink centres follow the draw, and a top placed after
+       placement displaces cells.
+     - minor
+     - None: the taps follow their region's sinks, and the levels of the top
+       are fixed; the local trees and the gated trees vary with the draw.
+     - Clock reports of the three draws
+   * - V10
+     - The recohere changes add exactly two cycles to the notch, not three.
+     - minor
+     - Stated. The record latency grows by one cycle (4,557), since the
+       reset stage delays nothing in the datapath and the notch slack
+       absorbs one.
+     - Bench run ``workload`` (``FIGURE latency_cycles``)
+   * - V11
+     - The interface still said that logic leaves reset two edges after the
+       port rises.
+     - minor
+     - ``doc/interface.rst`` states the third ``clk`` edge for the core.
+     - Bench runs ``reset_core``, ``reset_both``, ``reset_input``
+   * - V12
+     - Two inverse transform paths stood at +0.127 and +0.133 ns in the flow.
+     - minor
+     - None in the RTL; the draws' final figures show where the layout
+       stands.
+     - Setup of the routed draws and sign-off
+   * - V13
+     - The plan named no scan chain or reset net for ``CTRL.round``.
+     - minor
+     - The ECO stage puts the new flop on the word register's clock leaf and
+       scan chain; its reset is ``u_regs``' reset stage output.
+     - ``make check-eco-site``; revision B's scan shift run

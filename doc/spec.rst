@@ -281,9 +281,10 @@ Each RTL change after the freeze, with the reason that its commit names:
 The last three changes add 248 registers (13 reset flops, 187 partial
 product bits and 48 sum bits) and 1,001 cells. Synthesis gives 101,487 cells
 with the SRAMs, 21,749 registers and 1.825 mm2 of standard cells before scan
-(``make synth``, against 100,486, 21,501 and 1.803 mm2). Scaled from that
-area, the starting utilization is about 64.2%, an estimate until the
-floorplan stage measures it.
+(``make synth``, against 100,486, 21,501 and 1.803 mm2). The floorplan stage
+measures 64.0% starting utilization with them (64.6% with the spare cells),
+2.0 points above the 62% at which the outline was frozen, so
+``signoff/pending`` lists the floorplan check's start figure.
 
 Floorplan
 ---------
@@ -291,15 +292,16 @@ Floorplan
 .. code-block:: text
 
     west strip   strong column     middle strip     weak column     east strip
-   +-----------+---------------+----------------+---------------+--------------+
-   | ingress   | pair 3  R0    | APB, regs,     | pair 3  R0    | whiten_weak  |
-   |           | channel 3     | sched,         | channel 3     | lag_weak     |
-   | in_ pins  | pair 3  MX    | whiten_strong, | pair 3  MX    | egress       |
-   |           |  pairs 2, 1   | lag_strong,    |  pairs 2, 1   | rec_ pins    |
-   | clk       | pair 0  R0    | centre, notch, | pair 0  R0    |              |
-   |           | channel 0     | notch output,  | channel 0     |     +--------+
-   |           | pair 0  MX    | moment SRAMs   | pair 0  MX    |     |keep-out|
-   +-----------+---------------+----------------+---------------+-----+--------+
+   +-----------+---------------+----------------+---------------+------------+
+   | ingress   | pair 3  R0    | APB, regs,     | pair 3  R0    | whiten_weak|
+   |           | channel 3     | sched,         | channel 3     | lag_weak   |
+   | in_ pins  | pair 3  MX    | whiten_strong, | pair 3  MX    | lag_strong |
+   |           |  pairs 2, 1   | notch,         |  pairs 2, 1   | centre     |
+   | clk       | pair 0  R0    | notch output,  | pair 0  R0    | egress     |
+   |           | channel 0     | moment SRAMs   | channel 0     | rec_ pins  |
+   |           | pair 0  MX    |                | pair 0  MX    +------------+
+   |           |               |                |   band        | keep-out   |
+   +-----------+---------------+----------------+---------------+------------+
 
 The die is a 1.4:1 rectangle with a 400 x 300 um keep-out at its south-east
 corner for the chip's calibration fuse bank. The keep-out holds no cells,
@@ -340,54 +342,444 @@ are built as follows.
      - a 110.4 um band of rows
 
 Every SRAM pin edge has at least 85.3 um of channel in front of it (the
-moment banks' is the least), against the 40 um required. The weak column's lowest channel opens above the keep-out's
-top edge at 300 um, so its east mouth faces the east strip and not the 70 um
-corridor beside the keep-out, where the first routed layout (run
-``route_l1_r8``) left its knot of router markers. The band under the weak
-column and the corridor hold middle-strip cells; the east strip's fence
-starts above the keep-out. The strong column gives its channels all the height
-that its pairs leave, since rows between pair backs held almost no cells while
-its channels overflowed (run ``route_l1_r12``). A cell outside the fences that
-drives only cells of one fenced strip, within 150 um of them, and every clock
-buffer of a strip's registers are placed inside that strip, so that their nets
-cross a column on Metal5 and not through a channel mouth (``runs/routing.rst``,
-fifth and seventh series).
+moment banks' is the least), against the 40 um required. The weak column's
+lowest channel opens above the keep-out's top edge at 300 um, so its east
+mouth faces the east strip. A 20 um gap between the column and the keep-out
+holds no row, but it is the band's only way into the east strip: with the
+column's halo against the keep-out, a ``scan_en`` buffer in the band drove
+the east strip around the whole column, with 1.316 ns of slew (run
+``route_l1_r46``). The band under the weak column holds middle-strip cells;
+the east strip's fence starts above the keep-out. The strong column gives its channels all the height that its pairs
+leave, since rows between pair backs held almost no cells while its channels
+overflowed (run ``route_l1_r12``). A cell outside the fences that drives only
+cells of one fenced strip, within 150 um of them, and every clock buffer of a
+strip's registers are placed inside that strip, so that their nets cross a
+column on Metal5 and not through a channel mouth (``runs/routing.rst``, fifth
+and seventh series).
 
-The frozen die does not leave the middle strip the 65% of the plan. Once
-placed, repaired and routed, the regions of run ``route_l1_r33``, the closing
-layout of revision A, hold these densities of their rows
-(``scripts/check_floorplan.tcl``, fill excluded): west strip 71.1%, strong
-channels 61.2%, middle strip 94.4%, band under the weak column 95.4%,
-corridor 51.8%, weak channels 62.9% and east strip 45.6%; the core as a whole
-is at 71.1%. That layout routes with no gcell edge short of free tracks and
-no router marker, so the middle strip is taken at about 94% of its rows.
-Every group of up to 8 unused reset pins has a tie cell beside it (5,561 in
-all), since one tie net buffered across the die crowded the channels and
-broke the transition limit. An
-inclusive east fence, which lets middle cells into the east strip, moved
-less than one point (run ``route_l1_r14``). Metal5 over the weak SRAMs
-carried 27% of its tracks on run ``route_l1_r8``, so wires can still cross
-the column there.
+The columns are 790.48 um wide and the west strip keeps its least width
+(70.08 um, for the ingress's write bus to four channel mouths). The middle
+and east strips share the remaining 1,240.96 um so that both land at the same
+density of their synthesized cells, counting half of the channel halves next
+to the middle strip to it (the share that its transform storage took on run
+``route_l1_r40``). The east strip cannot be narrower than the keep-out and
+its gap, and that bound decides: the east strip is 420.0 um wide and the
+middle strip 821.0 um. Against release 1.1 the weak column and the moment
+SRAMs stand 40.3 um further east; the strong column and every pin stay where
+they were.
+
+``u_lag_strong`` and ``u_centre`` sit in the east strip beside the egress,
+which formats the strong record from their sums. The floorplan stage counts
+the nets from each unit of a fenced strip to cells of another strip: 66 for
+``u_lag_strong`` (the whitened strong samples) and 98 for ``u_centre`` (the
+centre to the notch, the moment writes and configuration), and they cross the
+weak column on Metal5, which carried 27% of its tracks over the weak SRAMs on
+run ``route_l1_r8``. ``u_whiten_strong`` stays in the middle strip: moved as
+well, its 256 read wires from the strong column met the weak pass's at the
+weak column's east mouths and the layout did not route (run
+``route_l1_r41``, ``runs/strips.rst``).
+
+Every region should hold at most 80% of its rows once routed
+(``scripts/check_floorplan.tcl``, fill excluded). The closing layout of
+release 1.1 held its middle strip at 94.4%. The regions of run
+``route_l1_r49``, the closing layout of release 1.2, hold: west strip
+75.6%, strong channels 63.3%, middle strip 85.3%, band under the weak column
+78.2%, weak channels 63.2% and east strip 69.2%. The middle strip stays above
+80%, because its 708,000 um2 of notch registers (the transforms' delay
+storage and the centre alignment) must lie between the strong column's east
+mouths, where the notch path reads, and the weak column's west mouths, where
+it writes; ``signoff/pending`` lists it. Every group of up to 8 unused reset
+pins has a tie cell beside it, since one tie net buffered across the die
+crowded the channels and broke the transition limit.
 
 Pins stand only on edges of logic strips: ``in_``, ``clk`` and ``rst_n`` on
 the west edge, ``apb_``, ``pclk`` and ``presetn`` on the north edge of the
 middle strip, ``rec_`` on the east edge above the keep-out, and the scan
-ports on the south edge of the west and middle strips. The clock root is near
-the middle strip's centre, fed from ``clk`` on the west edge.
+ports on the south edge of the middle strip. Every pin stays where release
+1.1 put it: ``flow/windhoek_pcd/pin_places.tcl``, written by
+``scripts/freeze_pins.py`` from run ``route_l1_r33``, places each one, since
+the pin placer moved them as the strips changed.
 
 The power grid has Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal
 straps that stop at the keep-out, and Metal5 straps over each SRAM crossing
 its Metal4 supply pins. The TopMetal2 straps are the block's supply pins.
 Signals use Metal1 to Metal5.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells on its base layers, so that a small
+logic change after tapeout needs new metal masks only. Each group is placed
+at the floorplan stage (``flow/windhoek_pcd/spares.tcl``), fixed, and held
+out of placement, the clock tree and every repair. Its inputs are tied to the
+group's own tie cells and its outputs are open.
+
+Group
+~~~~~
+
+A group is one row of twelve cells, 44.16 um wide and one row (3.78 um)
+high, 166.9 um2 in all. The cells are abutted in the order of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Instance
+     - Inputs tied to
+     - Use in a fix
+   * - ``sg13g2_tielo``
+     - ``spare_N_tie_low_a``
+     - (drives 8 inputs)
+     - Constant 0
+   * - ``sg13g2_sdfrbpq_1``
+     - ``spare_N_flop``
+     - ``tie_low_a``
+     - Scan flop with reset, the scan swap's twin of ``sg13g2_dfrbpq_1``
+   * - ``sg13g2_mux2_1``
+     - ``spare_N_mux2``
+     - ``tie_low_a``
+     - Select, enable
+   * - ``sg13g2_tielo``
+     - ``spare_N_tie_low_b``
+     - (drives 6 inputs)
+     - Constant 0
+   * - ``sg13g2_inv_2``
+     - ``spare_N_inv``
+     - ``tie_low_b``
+     - Inversion, a short drive
+   * - ``sg13g2_buf_2``
+     - ``spare_N_buf``
+     - ``tie_low_b``
+     - Buffer, delay
+   * - ``sg13g2_nor2_1``
+     - ``spare_N_nor2``
+     - ``tie_low_b``
+     - Gating
+   * - ``sg13g2_xor2_1``
+     - ``spare_N_xor2``
+     - ``tie_low_b``
+     - Inversion under control, a sum bit
+   * - ``sg13g2_tiehi``
+     - ``spare_N_tie_high``
+     - (drives 8 inputs)
+     - Constant 1
+   * - ``sg13g2_nand2_1``
+     - ``spare_N_nand2``
+     - ``tie_high``
+     - Gating
+   * - ``sg13g2_a21oi_1``
+     - ``spare_N_aoi21``
+     - ``tie_high``
+     - And-or term
+   * - ``sg13g2_o21ai_1``
+     - ``spare_N_oai21``
+     - ``tie_high``
+     - Or-and term
+
+No tie cell drives more than 8 inputs, the Liberty's fanout limit. The cells
+and the three tie nets are ``dont_touch`` and the cells are placed ``FIXED``,
+so the placer, the tie spreading, the scan stitching, the tree builder and
+every repair leave them as they are.
+
+The spare flop has its clock, reset, data, scan data and scan enable all on
+``tie_low_a``. It is held in reset, its output stays 0 and it never
+switches. It is not on a scan chain: the chains and the scan shift run count
+every flop except the 134 spares.
+
+Placement
+~~~~~~~~~
+
+The groups stand on a pitch of 180 um. The cube SRAM columns divide the core
+into strips, and each strip, less the keep-out, gets a grid of
+``round(width / 180)`` by ``round(height / 180)`` groups at the centres of its
+cells. Each slot of an SRAM stack (a channel, the band under the weak column
+and the channel between the two moment banks) gets one line of
+``round(length / 180)`` groups. In a slot the groups alternate between a
+quarter and three quarters of its height. That keeps them clear of the bank
+registers, which the placement stage puts right in front of the SRAM pins,
+and of the read half registers in the middle of each channel. Each target
+takes the nearest free span of rows that the query finds. The rows already
+stop at the SRAM halos and the keep-out, and the hard blockages, other groups
+and the five rows (18.9 um) above and below every SRAM are kept clear of. The
+bank registers spread over about five rows in front of the pins, and on the
+first layout with spares a group right in front of a moment bank pushed two of
+its capture flops across the SRAM, whose read data nets then broke the 64 fF
+capacitance limit. The soft blockages over the outer channel halves
+are not avoided, because a group fills less than 0.5% of such a half and the
+bank registers stay on their own rows.
+
+The placement stage makes the revision B rooms after the groups exist. A group
+that a room covers is moved by whole rows to the nearest rows clear of it (no
+group needed that in the run below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Groups
+     - Spacing (um)
+   * - West strip
+     - 73.08 x 2,060.10
+     - 1 x 11
+     - 73.08 x 187.28
+   * - Middle strip
+     - 826.96 x 2,060.10
+     - 5 x 11
+     - 165.39 x 187.28
+   * - East strip above the keep-out
+     - 423.00 x 1,771.44
+     - 2 x 10
+     - 211.50 x 177.14
+   * - Strong and weak channels, band under the weak column
+     - 784.48 long
+     - 9 x 5
+     - 156.90
+   * - Channel between the moment banks
+     - 416.64 long
+     - 3
+     - 138.88
+
+A slot takes a group for every pitch of its length or part of one. With
+four groups in 784 um, the band's rows under the gap beside the keep-out lay
+206.4 um from the nearest group on run ``route_l1_r49``.
+
+The four targets of the middle strip that fall on the moment banks take the
+nearest free rows beside them, two in the channel between the banks and two
+above them. That is 134 groups and 1,608 cells, 22,368 um2, which is 1.21% of the
+132,403 cells of the routed layout (fill and SRAMs aside, run
+``route_l1_r52``). The strong column
+has no row under its lowest pair, so it has no band of its own.
+
+Reach
+~~~~~
+
+The distance from a point to a group is taken as a wire runs, along x and y.
+Metal5 crosses an SRAM only east to west, so a wire between a point and a
+group that lie within one SRAM stack's x span, with an SRAM between them,
+goes round the nearer end of the stack.
+
+Within a strip the farthest point from the groups is the corner of a grid
+cell, half the cell's perimeter away. The east strip's cells are the
+largest, so the reach is::
+
+    (211.50 + 177.14) / 2 = 194.32 um
+
+In a channel of height ``h`` with groups ``s`` apart on alternate quarter
+rows, the farthest point is at most ``s / 2 + 3 h / 4`` from a group. For the
+strong channels (``s`` = 156.90 um, 116.4 um of rows) that is 165.8 um, and
+the weak ones are lower. Snapping a group to the site and row grid moves it
+by up to half a row. So every point of the rows has a complete group within
+195 um, and the check holds the layout to 195 um (``spare_reach``).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+The spares are on the base layers. A change that uses them rewires Metal1 to
+Metal5 and Via1 to Via4 only, and keeps the power grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - In a metal-only change
+   * - Active, poly, implants, contacts, and the cells and SRAMs themselves
+     - Unchanged (base layers)
+   * - Metal1
+     - Signal wires may change; cell shapes and the supply rails stay
+   * - Via1 to Via4, Metal2 to Metal5
+     - Signal wires and vias may change; the Metal5 straps over the SRAMs
+       stay
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2
+     - Unchanged (power grid and supply pins)
+
+To use a cell, take its inputs off the tie net by cutting the tie wire at the
+pin, and route the new nets to its inputs and output. To use the spare flop:
+
+1. Connect ``CLK`` to the nearest clock leaf net (the output of a leaf
+   buffer) with fewer than 8 sinks, so that the leaf stays within the
+   fanout limit. The clock tree is otherwise unchanged, and the new sink must
+   be listed under the sign-off configuration's ``[frozen]`` exceptions.
+2. Connect ``RESET_B`` to the reset net of a neighbouring flop of the same
+   clock, or to the group's ``tie_high`` if the register needs no reset.
+3. Connect ``D`` to the new logic.
+4. Leave ``SCE`` and ``SCD`` low if the flop may stay off the chains. It then
+   captures ``D`` in every mode and is not scan tested. To put it on a chain,
+   connect ``SCE`` to the nearest ``scan_en`` tree net, cut the link between
+   two neighbouring flops of a chain of its clock, and take the first flop's
+   ``Q`` to the spare's ``SCD`` and the spare's ``Q`` to the second flop's
+   ``SCD``. That chain then grows by one flop.
+
+Check
+~~~~~
+
+``make check-spares`` reads the final DEF, finds every group by its cells,
+and calls a group complete when it has every cell of the table, all fixed in
+one row, each input on its own group's tie cell and no other output
+connected. It samples the centre line of every row every 10 um and fails if
+any point has no complete group within 195 um. ``make check-spares-test``
+removes the channel group nearest the core's centre from a copy of the
+layout and must see the check fail. Both run in ``ci-flow``, and
+``check-spares`` in ``signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Groups complete
+     - Points beyond 195 um
+     - Farthest point (um)
+   * - Routed (``6_final.def``, run ``route_l1_r52``)
+     - 134 of 134
+     - 0 of 84,431
+     - 189.2 at (2,687.1, 2,069.6)
+   * - Routed, one channel group removed
+     - 133 of 133
+     - 8 of 84,431
+     - 208.8 at (1,785.1, 810.8)
+
 Clock tree
 ----------
 
-The closing layout (run ``route_l1_r33``) has one tree for ``clk`` from the
-port on the west edge and one for ``pclk`` from the north edge, built with
-at most 8 sinks a buffer, the Liberty's fanout limit. The clock gates of the
-configuration tables are held in place while the tree is built. Figures of
-the routed wires, extracted as sign-off does (``make clock-report-routed``):
+The core clock ``clk`` is built in two parts. A fixed top carries the clock
+from the west-edge pin to one tap in each region of the floorplan, and the
+tree builder grows a local tree of at most 8 sinks a buffer below each tap.
+The top is then balanced against the local trees' measured insertion.
+``flow/windhoek_pcd/cts.tcl`` finds every region by query, from the
+floorplan plan file and the SRAM instances, so the plan follows a changed
+floorplan without new coordinates.
+
+Regions and taps
+~~~~~~~~~~~~~~~~
+
+Every register clock pin of ``clk`` is sorted into the region that holds it.
+A pin outside every region (rows between pair backs, the corridor beside the
+keep-out) joins the nearest one. The regions are:
+
+* the west strip, the middle strip and the east strip, from the plan file,
+* each channel, found as the gap between an MX SRAM and the R0 SRAM above it,
+  four in each column,
+* a band of rows at a column end that is at least half the least channel
+  height (40 um) tall. Only the band under the weak column qualifies (about
+  113 um, 1,001 sinks).
+
+A strip is split into tiles of equal sink count, with at most
+``clock_tap_sinks`` (2,048) sinks a tile and no tile longer than a channel
+(the column width, 790 um). 2,048 is four levels of eight below the tap with
+the leaves about seven full. A strip as one tap gave trees 10 to 19 levels
+deep, because its sinks spanned 2,060 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Sinks (``route_l1_r52``)
+     - Tiles
+     - Sinks a tap
+   * - West strip, 70 x 2,060 um
+     - 456
+     - 1 x 3
+     - 152
+   * - Strong channels
+     - 342 to 644
+     - 4 taps
+     - 342 to 644
+   * - Middle strip, 821 x 2,060 um
+     - 12,424
+     - 2 x 4
+     - 1,553
+   * - Band under the weak column
+     - 937
+     - 1
+     - 937
+   * - Weak channels
+     - 349 to 444
+     - 4 taps
+     - 349 to 444
+   * - East strip, 420 x 1,771 um
+     - 3,041
+     - 1 x 3
+     - 1,013 to 1,014
+
+Each tap buffer stands at the centre of its sinks, on the nearest row inside
+its region. A channel tap stands in its channel and is reached through a
+mouth or over the SRAMs on Metal5. The six clock gates are taps of their
+own, driven from the group buffer directly, because the tree behind a gate
+is as deep as a tap's tree. Hung at a region tree's leaf, a gate added its
+own tree below that region's and gave 1.15 ns of skew.
+
+The top
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Place
+     - Load
+   * - 1, root
+     - ``sg13g2_buf_16``
+     - beside the ``clk`` pin, west strip
+     - trunk of about 1,250 um across the strong column on Metal5
+   * - 2, centre
+     - ``sg13g2_buf_16``
+     - middle strip's centre
+     - 4 group buffers
+   * - 3, group
+     - ``sg13g2_buf_16``
+     - centre of its taps
+     - 7 or 8 taps
+   * - 4, tap
+     - ``sg13g2_buf_16``
+     - centre of its region's sinks
+     - root of a local tree
+
+The 23 region taps and 6 gates (29 in all) are halved across x and then y
+until no group holds more than 8, which gives 4 groups of 7 or 8. Every tap
+is therefore four buffers from the pin. The top's buffers are placed FIXED
+and kept from the repairs. Its nets are routed on Metal4 and Metal5
+(``set_net_routing``) with the rule ``clock_top``, twice the width and
+spacing of those layers (``create_ndr``, ``assign_ndr``).
+
+Estimated from placement at the slow corner, the root stage takes about
+0.19 ns, the trunk 0.09 ns, the centre 0.29 ns into about 0.5 pF and a
+group 0.33 ns into about 0.8 pF. With the branch wires the tap inputs see
+the clock at 1.0 to 1.1 ns. A tap buffer and its local tree add 0.65 to
+1.1 ns. The west strip's tiles are the shortest and the east strip's south
+tile and the middle tiles the longest.
+
+Balancing
+~~~~~~~~~
+
+The gated trees are built first, on their own. Built together with the
+taps, they were padded to 7 to 9 levels. The taps' trees and the ``pclk``
+tree are built next, with the gated nets left as they are. The script then
+times every tap at the slow corner and puts a chain of ``sg13g2_buf_2``
+(about 0.11 ns each) ahead of each tap whose mid-range arrival is early,
+until it meets the latest tap's. Two rounds are made, since the first
+chain's cells are only estimated. On the release 1.1 placement the taps'
+mid-range arrivals came within 0.15 ns of each other in the estimate, and
+the routed tree spreads wider (see the results).
+
+The fences of the west and east strips are taken down while the trees are
+built, because the tree builder keeps its cells out of a fence, open or not.
+They are put back afterwards, with every tree cell inside them as a member.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins are held off the tree while it is built, then each is
+joined to the clock net three levels above the leaf of its capture
+registers, as in release 1.1; two levels gave only 0.151 to 0.249 ns of lead
+at the slow corner. The lead is meant never to go below zero, which the
+moment SRAMs miss (see the results).
+
+Results
+~~~~~~~
+
+Figures of the routed wires of run ``route_l1_r52``, extracted as sign-off
+does (``make clock-report-routed``):
 
 .. list-table::
    :header-rows: 1
@@ -396,33 +788,39 @@ the routed wires, extracted as sign-off does (``make clock-report-routed``):
      - Slow
      - Typical
      - Fast
-   * - ``clk``: 21,417 sinks, 14 to 19 levels; insertion (ns)
-     - 2.621 to 3.160
-     - 1.645 to 1.999
-     - 1.097 to 1.371
+   * - ``clk``: 21,665 sinks, 11 to 14 levels; insertion (ns)
+     - 2.087 to 2.566
+     - 1.319 to 1.704
+     - 0.899 to 1.206
    * - ``clk``: skew (ns)
-     - 0.539
-     - 0.355
-     - 0.273
-   * - ``clk``: clock-pin slew (ps), limit 150 at typical
-     - 110.7
-     - 69.0
-     - 45.4
+     - 0.479
+     - 0.384
+     - 0.307
    * - SRAM clock lead over its bank registers (ns)
-     - 0.389 to 0.795
-     - 0.221 to 0.508
-     - 0.126 to 0.327
-   * - ``pclk``: 84 sinks, 3 levels; insertion (ns) and skew (ps)
-     - 0.549 to 0.561, 13
-     - 0.341 to 0.350, 8
-     - 0.224 to 0.230, 6
+     - 0.023 to 0.362
+     - -0.054 to 0.228
+     - -0.073 to 0.154
+   * - ``pclk``: 84 sinks, 7 levels; insertion (ns) and skew (ps)
+     - 0.958 to 0.972, 14
+     - 0.596 to 0.607, 10
+     - 0.400 to 0.408, 8
 
-The SRAM clocks lead their bank registers at every corner and never lag, so
-the SRAMs' input hold is met with the lead and delay cells. The lead runs
-above the 0.3 ns aimed at: it shortens the capture flops' setup by the same
-amount, and sign-off's setup on the read path passes with it. The tree
-builder spends skew on timing; the port registers stay within 0.5 ns of
-their mean clock arrival, which sign-off's clocks check holds.
+Against release 1.1 (``route_l1_r33``: 14 to 19 levels, 2.621 to 3.160 ns
+and 0.539 ns at the slow corner) the tree has fewer levels, 0.5 ns less
+insertion and less skew, and the clock tree takes 6.3% of the power at the
+typical corner with clocks toggling every cycle and other inputs at 0.1
+transitions a cycle. It misses three aims of the plan:
+
+- Insertion reaches 2.566 ns, above the 2.2 ns aimed at. The top alone takes
+  1.0 to 1.1 ns, because each group buffer drives about 0.8 pF of branch
+  wire and taps, and the local trees add 0.65 to 1.1 ns.
+- Skew is 0.479 ns at the slow corner, above the 0.25 ns aimed at: the
+  balancing times the taps on placement estimates, and the routed top and
+  the trees behind the clock gates come out later than estimated.
+- The two moment SRAM clocks lag their bank registers by up to 0.073 ns at
+  the fast corner, since their capture registers' leaf lies on a shallower
+  branch than the write registers of the same bank. ``signoff/pending``
+  lists it. Hold into those SRAMs is still met in the flow (run ``route_l1_r52``).
 
 Revision B
 ----------
@@ -436,32 +834,27 @@ keeps spare room, a leaf buffer with spare fanout and a scan chain next to
 that register. The change is a script on the routed revision A database that
 adds or moves at most 400 cells and keeps the SRAMs, pins and clock tree.
 
+The recohere's sums are registered ahead of the word register in both
+revisions, so revision B rounds straight from those registers, in a cycle
+that holds only the truncation in revision A (``eco/README.rst``), and its
+RTL differs from A's only by the rounding and ``CTRL.round``. Synthesized
+whole, revision B has 130 more cells in the word register unit than revision
+A, 93 more in all (101,580 cells, 21,750 registers).
+
 The site is checked on the routed layout by ``make check-eco-site``: at least
 2,700 um2 of fill or empty rows within 20 um of the 64 output word flops
-(``u_notch.g_stream[0].u_word.word``), since the rounding adds 2,616 um2 of
-cone cells and one flop in the ECO ``eco_revb_r33b``, all 64 flops on scan
-chains, and at least one clock leaf of the register with fewer than 8 sinks,
-which the new flop joins. The
-placement holds the room with two hard blockages just above and below the
-register, and two beside ``CTRL.enable``, sized for about 250 cells at 70%
-density; the ECO stage removes them. On run ``route_l1_r33`` 5,764 um2 are
-free within 20 um of the register, and the least loaded of its 20 clock
-leaves has 4 sinks. The check asked 1,500 um2 until the carry-select rounding
-replaced the first rounding of about 130 gates; revision B now takes 313
-gates and 24 repair buffers (1,388 um2 in the I cones and
-1,228 um2 in the Q cones in the ECO ``eco_revb_r33b`` of ``route_l1_r33``).
-The rows that reach into the two freed boxes hold 268.8 um of free row north
-of the register and 672.5 um south of it, against 367.2 um for the I cones
-and 325.0 um for the Q cones, so 44 I cells are legalized outside their box
-(``runs/eco_revb.rst``). The register's 64 flops spread over 205 x 110 um in
-that layout, and the wires from the freed rows to them take most of revision
-B's setup margin, which is 28 ps in sign-off.
+(``u_notch.g_stream[0].u_word.word``), all 64 flops on scan chains, and at
+least one clock leaf of the register with fewer than 8 sinks, which the new
+flop joins. The new flop's reset is ``u_regs``' reset stage output, which
+releases on the same edge as the notch's. The placement holds the room with
+two hard blockages just above and below the register, and two beside
+``CTRL.enable``, sized for about 250 cells at 70% density; the ECO stage
+removes them. On run ``route_l1_r49`` 3,480 um2 are free within 20 um of the
+register, and the least loaded of its 22 clock leaves has 6 sinks.
 
-The site figures above belong to the carry-select rounding on the layout of
-``route_l1_r33``. The recohere's sums are now registered ahead of the word
-register, so revision B rounds straight from those registers, in a cycle that
-holds only the truncation in revision A (``eco/README.rst``). Synthesized
-whole, revision B has 130 more cells in the word register unit than revision
-A, 93 more in all (101,580 cells, 21,750 registers). Its ECO size and the
-room that ``make check-eco-site`` asks for are measured again on the next
-routed layout.
+The ECO on ``route_l1_r49`` (``runs/eco_revb.rst``) adds 214 cells (12 of
+them repair buffers) and removes 13, and moves or resizes no cell of the
+layout. Its worst path runs from the new ``CTRL.round`` flop through the
+rounding's ripple increment (20 gates) into the word register, -0.265 ns in
+the flow, with the word register's leaf 0.27 ns earlier than the new flop's,
+so revision B does not yet reach the +0.10 ns of sign-off setup aimed at.
