@@ -330,7 +330,7 @@ part in it.
      - ``u_lag_strong`` and ``u_centre`` moved into the east strip (66 and 98
        nets cross the weak column on Metal5), the corridor beside the
        keep-out dropped, the middle and east strips sized for equal density.
-       The middle strip still ends at 85.3% (``route_l1_r49``), since its notch registers must
+       The middle strip still ends at 86.3% (``route_l1_r52``), since its notch registers must
        stay between the two columns' mouths; moving ``u_whiten_strong`` too
        did not route. Listed in ``signoff/pending`` (``region_density``).
      - ``scripts/check_floorplan.tcl`` on the routed layout;
@@ -369,8 +369,8 @@ part in it.
        reset stage of its own beside it (``pcd_reset_stage``), so no recovery
        path into a unit's registers crosses a column.
      - Three draws through the final stage with setup and hold met in the
-       flow: ``route_l1_r49``, ``route_l1_r50`` (``PLACE_SEED=2``),
-       ``route_l1_r51`` (``PLACE_SEED=3``); reset bench runs
+       flow: ``route_l1_r52``, ``route_l1_r53`` (``PLACE_SEED=2``),
+       ``route_l1_r54`` (``PLACE_SEED=3``); reset bench runs
    * - G5
      - Revision B's sign-off setup was +0.028 ns: its rounding started from
        revision A's single-drive ripple sum, and 44 of its cells did not fit
@@ -458,7 +458,7 @@ part in it.
      - serious
      - The corridor keeps 20 um and no row, as the band's only way into the
        east strip (without it a ``scan_en`` net broke the slew limit on
-       ``route_l1_r46``); the band routes at 78.2%. The middle strip's miss
+       ``route_l1_r46``); the band routes at 79.7% (``route_l1_r52``). The middle strip's miss
        is listed (row G1).
      - ``scripts/check_floorplan.tcl`` on the routed layout
    * - V7

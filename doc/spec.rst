@@ -382,9 +382,9 @@ weak column's east mouths and the layout did not route (run
 Every region should hold at most 80% of its rows once routed
 (``scripts/check_floorplan.tcl``, fill excluded). The closing layout of
 release 1.1 held its middle strip at 94.4%. The regions of run
-``route_l1_r49``, the closing layout of release 1.2, hold: west strip
-75.6%, strong channels 63.3%, middle strip 85.3%, band under the weak column
-78.2%, weak channels 63.2% and east strip 69.2%. The middle strip stays above
+``route_l1_r52``, the committed flow's layout of release 1.2, hold: west
+strip 74.6%, strong channels 62.4%, middle strip 86.3%, band under the weak
+column 79.7%, weak channels 64.3% and east strip 71.2%. The middle strip stays above
 80%, because its 708,000 um2 of notch registers (the transforms' delay
 storage and the centre alignment) must lie between the strong column's east
 mouths, where the notch path reads, and the weak column's west mouths, where
