@@ -48,3 +48,55 @@ tree as very deep because the SRAM columns leave no rows for its
 buffers across them. At one lane the skew is 176 ps and the slowest register
 clock slew 175 ps, both to be brought down before routing; sign-off allows
 150 ps of slew at the typical corner.
+
+Release 1.2: the designed tree
+------------------------------
+
+Release 1.1's tree came from the tree builder's stock settings: 14 to 19
+levels on ``route_l1_r33`` and 24 to 37 on other draws, 2.621 to 3.160 ns of
+insertion and 0.539 ns of skew at the slow corner. On the release 1.2
+floorplan with that tree (``route_l1_r43``) the estimate at the tree stage
+gave 23 to 28 levels, 3.599 to 4.137 ns and 0.538 ns.
+
+The designed tree (``flow/windhoek_pcd/cts.tcl``, the specification's clock
+tree section) puts a fixed top of four ``buf_16`` levels from the pin to one
+tap per region tile, channel, band and clock gate, and balances the taps with
+delay chains. Figures at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wires
+     - Levels
+     - Insertion (ns)
+     - Skew (ns)
+     - SRAM lead (ns)
+   * - ``route_l1_r43`` (stock tree)
+     - estimate at the tree stage
+     - 23 to 28
+     - 3.599 to 4.137
+     - 0.538
+     - 0.368 to 0.656
+   * - ``route_l1_r44`` (designed, SRAM two levels up)
+     - estimate at the tree stage
+     - 12 to 16
+     - 2.355 to 2.555
+     - 0.201
+     - 0.151 to 0.249
+   * - ``route_l1_r52`` (designed, SRAM three levels up)
+     - routed and extracted
+     - 11 to 14
+     - 2.087 to 2.566
+     - 0.479
+     - 0.023 to 0.362
+
+The routed skew is more than twice the estimate on which the taps were
+balanced, and at the typical and fast corners the two moment SRAM clocks lag
+their bank registers (-0.054 and -0.073 ns), which ``signoff/pending`` lists.
+Insertion stays above the 2.2 ns aimed at, since the top takes 1.0 to 1.1 ns
+before the taps. Setup in the flow fell from +0.260 ns (``route_l1_r43``) to
++0.065 ns (``route_l1_r44``): the input ports now see a shorter capture
+insertion, and the tree no longer spends skew on the worst paths. Balancing
+the taps on extracted wires and hanging each SRAM from the tap that clocks
+its bank registers are the next steps.

@@ -489,3 +489,55 @@ The flow's timer reads this layout 0.13 ns worse than sign-off's (-0.104
 against +0.028 ns); the same gap stood on each run that both timed (0.10 to
 0.15 ns). Sign-off's margin is 28 ps: an ECO on another layout of revision A
 needs its own run.
+
+Release 1.2: the rounding from the sum registers
+------------------------------------------------
+
+Release 1.2 registers the recohere's sums ahead of the word register in both
+revisions, and revision B's RTL (``eco/revb/``) rounds straight from those
+registers. The cone planner and the ECO stage ran unchanged on
+``route_l1_r49`` (``eco_revb_r49``, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco_revb_r33b`` (release 1.1)
+     - ``eco_revb_r49``
+   * - Changed registers
+     - 68
+     - 68
+   * - Cells added (repair buffers)
+     - 338 (24)
+     - 214 (12)
+   * - Cells removed
+     - 40
+     - 13
+   * - Layout cells moved or resized
+     - 0
+     - 0
+   * - Nets rerouted, router markers
+     - 521, 0
+     - 314, 0
+   * - Setup in the flow (ns)
+     - -0.104
+     - -0.265
+
+The ECO now adds only the rounding and ``CTRL.round``, and the site keeps
+3,480 um2 free. The miss moved to a new place: the worst path starts at the
+new flop ``u_regs.round``, whose output (0.523 ns of slew on 5 loads) enters
+the rounding's increment at its carry-in, so the synthesized ripple of 20
+gates lies between the flop and the word register::
+
+    2.600  u_regs.round$_DFFE_PP0P_/CLK   (launch leaf)
+    3.297  u_regs.round$_DFFE_PP0P_/Q
+    8.820  revb_cell_78/Y                  (end of the ripple)
+    9.949  u_word.word[61]/D
+   10.012  u_word.word[61]/CLK            (capture leaf, 2.330 ns)
+   -0.265  slack
+
+The capture leaf is 0.27 ns earlier than the launch leaf. The next step is
+the RTL: let ``round`` only select between the rounded and the truncated
+value after the increment, so that the increment starts from the sum
+registers, which stand beside the word register. Revision B's scan, reset,
+equivalence and whole sign-off were not run on this ECO.

@@ -84,3 +84,17 @@ eco_revb_r33b,1,eco,-0.104,-0.3,0.037,,0 router markers,,"revision B ECO on rout
 spares_r1,1,final,0.390,0.0,0.040,985 crowded gcells,0 router markers after mending,2375600,"flow of e2bc455 with 125 spare groups fixed at the floorplan; sign-off subset FAIL on port buffers: repair removed those of apb_sel, apb_enable and in_first"
 spares_r2,1,final,-0.030,-0.0,0.049,4146 crowded gcells,0 router markers after mending,2401200,"as spares_r1 with the port buffers dont_touch (2a18318); sign-off subset FAIL on capacitance: two capture flops of moment bank 1 pushed across the SRAM by a group in front of its pins (83.32 fF against 64)"
 spares_r3,1,final,0.148,0.0,0.044,4152 crowded gcells,0 router markers after mending,2400900,"as spares_r2 with five rows kept clear above and below every SRAM (7be23cb); sign-off subset FAIL on clk port skew 1.058 ns at slow (31 of 914 port registers, u_ingress.u_scode.read_data); electrical passes"
+route_l1_r40,1,final,0.251,0.0,0.044,884 crowded gcells,0 router markers after mending,,"release 1.1 RTL and clock tree; u_lag_strong and u_centre in the east strip, corridor beside the keep-out 20 um; middle strip 82.3%, east strip 68.4% (runs/strips.rst)"
+route_l1_r41,1,route,,,,"global route overflow 12,933",17488 violations at iteration 6,,"as route_l1_r40 with u_whiten_strong east too and the strips at equal density (east 470.9 um); crowded at the weak column's east mouths; stopped after 15 min of detailed routing"
+route_l1_r42,1,final,-0.273,-1.7,0.057,1493 crowded gcells,0 router markers after mending,,"route_l1_r40's units, no corridor, strips at equal density (east 400.3 um), pins frozen where release 1.1 put them; only core reset recovery into u_whiten_weak.u_coef misses (release 1.1 RTL); middle strip 81.7%"
+route_l1_r43,1,final,0.260,0.0,0.044,1350 crowded gcells,0 router markers after mending,,"route_l1_r42's floorplan with the release 1.2 RTL (unit reset stages, recohere multiply in two stages, sum registers); sign-off slack and crossings pass; electrical failed on two removed port buffers and the unbuffered test_mode net"
+route_l1_r44,1,final,0.065,0.0,0.043,3109 crowded gcells,0 router markers after mending,,"route_l1_r43 with the designed clock tree (SRAM clocks two levels above their leaf): 12 to 16 levels, 2.355 to 2.555 ns, skew 0.201 ns at the tree stage (estimate); middle strip 83.5%"
+route_l1_r45,1,final,0.095,0.0,0.037,2601 crowded gcells,0 router markers after mending,,"route_l1_r44 with SRAM clocks three levels up and test_mode free in the flow; middle strip 82.1%"
+route_l1_r46,1,final,0.056,0.0,0.047,3601 crowded gcells,1 router marker and 1 wiring fault (a Metal1 ring),,"route_l1_r45 with 124 spare groups, draw 1; middle strip 84.1%; its sign-off (stopped) failed electrical on a scan_en net that the missing corridor forced around the weak column (1.316 ns of slew)"
+route_l1_r47,1,final,0.098,0.0,0.072,2249 crowded gcells,0 router markers after mending,,"route_l1_r46's flow, second draw (PLACE_SEED=2)"
+route_l1_r48,1,final,0.056,0.0,0.053,3204 crowded gcells,0 router markers after mending,,"route_l1_r46's flow, third draw (PLACE_SEED=3); its first try stopped at placement, where two output ports on one net met the do-not-touch port buffers"
+route_l1_r49,1,final,0.051,0.0,0.058,3490 crowded gcells,0 router markers after mending,,"flow of commit 9655ee9: 20 um gap beside the keep-out again; middle strip 85.3%; whole sign-off runs/signoff_r49.rst; check-spares failed (206.4 um in the band beside the keep-out)"
+route_l1_r50,1,final,0.049,0.0,0.076,2955 crowded gcells,0 router markers after mending,,"route_l1_r49's flow, second draw (PLACE_SEED=2)"
+route_l1_r51,1,final,0.052,0.0,0.058,3212 crowded gcells,0 router markers after mending,,"route_l1_r49's flow, third draw (PLACE_SEED=3)"
+route_l1_r52,1,final,0.063,0.0,0.053,3350 crowded gcells,0 router markers after mending,,"flow of commit aef0450: a spare group for every pitch of a slot or part of one (134 groups, farthest point 189.2 um); middle strip 86.3%; clock 11 to 14 levels, 2.087 to 2.566 ns, skew 0.479 ns at the slow corner; moment SRAM clocks lag by up to 0.073 ns"
+eco_revb_r49,1,eco,-0.265,-2.5,0.058,,0 router markers,,"revision B ECO on route_l1_r49 (ECO stage of 9655ee9, revision B from eco/revb/): 214 cells added (12 repair buffers), 13 removed, none of the layout moved or resized; worst path from CTRL.round through the rounding's ripple increment into the word register, whose leaf is 0.27 ns earlier"

@@ -73,3 +73,13 @@ tree's draw on this placement. It was not worked on.
 
 Structure, placement, slack and constrained pass in all three, and no check
 flags a spare cell, so the configuration has no entry for them.
+
+On the release 1.2 floorplan
+----------------------------
+
+On ``route_l1_r49`` the check failed: the band under the weak column held
+four groups over 784 um, and its rows under the 20 um gap beside the keep-out
+lay 206.4 um from the nearest group (5 of 84,431 points beyond 195 um). A
+slot now takes a group for every pitch of its length or part of one, which
+gives 134 groups on ``route_l1_r52``, the farthest point at 189.2 um, and the
+check still fails (208.8 um) with one channel group removed.
