@@ -496,8 +496,9 @@ part in it.
    * - V12
      - Two inverse transform paths stood at +0.127 and +0.133 ns in the flow.
      - minor
-     - None in the RTL; the draws' final figures show where the layout
-       stands.
+     - None in the RTL yet. The second draw of the committed flow
+       (``route_l1_r53``) misses there by 22 ps in the flow, from
+       ``u_twiddle_inverse2.out_im[0]`` into the inverse3 multiply's pre-add.
      - Setup of the routed draws and sign-off
    * - V13
      - The plan named no scan chain or reset net for ``CTRL.round``.
