@@ -368,9 +368,10 @@ part in it.
        ahead of the word register, and each unit leaves reset through a
        reset stage of its own beside it (``pcd_reset_stage``), so no recovery
        path into a unit's registers crosses a column.
-     - Three draws through the final stage with setup and hold met in the
-       flow: ``route_l1_r52``, ``route_l1_r53`` (``PLACE_SEED=2``),
-       ``route_l1_r54`` (``PLACE_SEED=3``); reset bench runs
+     - Three draws through the final stage: ``route_l1_r52`` and
+       ``route_l1_r54`` (``PLACE_SEED=3``) meet setup and hold in the flow,
+       ``route_l1_r53`` (``PLACE_SEED=2``) misses setup by 22 ps (row V12);
+       the three draws of ``route_l1_r49``'s flow all meet; reset bench runs
    * - G5
      - Revision B's sign-off setup was +0.028 ns: its rounding started from
        revision A's single-drive ripple sum, and 44 of its cells did not fit
