@@ -54,8 +54,11 @@ and the clamp fit in it without help from the recohere's operands. For I and
 Q alike, revision B adds one to bits 23:5 of the sum where the dropped bits
 4:0 exceed a half, or equal it with bit 5 set, and clamps the result to the
 16-bit range. The addition is one bit wider than bits 23:5, so that rounding
-the largest sum up cannot wrap. With ``round`` clear, the result is bits 20:5,
-as in revision A.
+the largest sum up cannot wrap. ``round`` only selects between that result
+and bits 20:5 of the sum, as in revision A, after the addition: where it
+gated the increment's carry-in, synthesis put the whole ripple behind the
+``CTRL.round`` flop, and the ECO on ``route_l1_r49`` missed setup by
+0.265 ns in the flow (+0.031 ns with the select last).
 
 The sum registers carry a keep attribute in both revisions. Revision A reads
 only bits 20:5 of them, and without it synthesis would drop bits 4:0 and 23:21,

@@ -40,18 +40,23 @@ module pcd_notch_word #(
     logic signed [WHOLE_W-1:0] whole;
     logic                      clamp_high;
     logic                      clamp_low;
+    logic [15:0]               rounded;
 
     // Round up where the dropped bits exceed a half, or equal it on an odd value
-    assign up = round && sum[axis][LOW-1] && (sum[axis][LOW] || (sum[axis][LOW-2:0] != '0));
+    assign up = sum[axis][LOW-1] && (sum[axis][LOW] || (sum[axis][LOW-2:0] != '0));
     assign whole = WHOLE_W'($signed(sum[axis][IN_W-1:LOW])) + WHOLE_W'(up);
 
-    // Clamp to 7FFF or 8000 while rounding; with round clear this is the
-    // truncation to bits 20:5, which wraps
-    assign clamp_high = round && !whole[WHOLE_W-1] && (whole[WHOLE_W-2:15] != '0);
-    assign clamp_low = round && whole[WHOLE_W-1] && !(&whole[WHOLE_W-2:15]);
-    assign cut[axis] = clamp_high ? 16'h7FFF
-                       : clamp_low ? 16'h8000
-                       : whole[15:0];
+    // Clamp to 7FFF or 8000
+    assign clamp_high = !whole[WHOLE_W-1] && (whole[WHOLE_W-2:15] != '0);
+    assign clamp_low = whole[WHOLE_W-1] && !(&whole[WHOLE_W-2:15]);
+    assign rounded = clamp_high ? 16'h7FFF
+                     : clamp_low ? 16'h8000
+                     : whole[15:0];
+
+    // Select the rounding last, so that the increment starts at the sum registers
+    // and CTRL.round, a flop of u_regs, drives only the select. With round clear
+    // this is the truncation to bits 20:5, which wraps.
+    assign cut[axis] = round ? rounded : sum[axis][LOW+15:LOW];
   end
 
   assign sample = {cut[1], cut[0]};
