@@ -380,7 +380,8 @@ part in it.
      - The sum registers ahead of the word register leave the rounding a
        whole cycle in both revisions, so revision B's RTL differs from A only
        by the rounding and ``CTRL.round``, and the ECO adds only those.
-     - Revision B's ECO on the release 1.2 layout (``runs/eco_revb.rst``)
+     - Revision B's ECO on ``route_l1_r49`` (``eco_revb_r49b``: 237 cells
+       added, none moved, +0.031 ns in the flow; ``runs/eco_revb.rst``)
    * - G6
      - The integration notes gave no clock insertion delay to balance the
        chip's tree against.

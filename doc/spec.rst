@@ -852,9 +852,12 @@ two hard blockages just above and below the register, and two beside
 removes them. On run ``route_l1_r49`` 3,480 um2 are free within 20 um of the
 register, and the least loaded of its 22 clock leaves has 6 sinks.
 
-The ECO on ``route_l1_r49`` (``runs/eco_revb.rst``) adds 214 cells (12 of
-them repair buffers) and removes 13, and moves or resizes no cell of the
-layout. Its worst path runs from the new ``CTRL.round`` flop through the
-rounding's ripple increment (20 gates) into the word register, -0.265 ns in
-the flow, with the word register's leaf 0.27 ns earlier than the new flop's,
-so revision B does not yet reach the +0.10 ns of sign-off setup aimed at.
+The ECO on ``route_l1_r49`` (``eco_revb_r49b``, ``runs/eco_revb.rst``) adds
+237 cells (18 of them repair buffers) and removes 13, and moves or resizes no
+cell of the layout; setup is +0.031 ns in the flow. ``CTRL.round`` only
+selects the rounded or the truncated value after the increment: where it
+gated the increment's carry-in, the whole ripple of 20 gates lay behind the
+new flop and the same ECO missed by 0.265 ns in the flow (``eco_revb_r49``).
+The new flop's scan shift (21,750 flops), the reset runs and the
+equivalence with revision B's RTL pass; revision B's whole sign-off has not
+run on it.

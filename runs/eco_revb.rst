@@ -536,8 +536,14 @@ gates lies between the flop and the word register::
    10.012  u_word.word[61]/CLK            (capture leaf, 2.330 ns)
    -0.265  slack
 
-The capture leaf is 0.27 ns earlier than the launch leaf. The next step is
-the RTL: let ``round`` only select between the rounded and the truncated
+The capture leaf is 0.27 ns earlier than the launch leaf. Revision B's RTL
+therefore lets ``round`` only select between the rounded and the truncated
 value after the increment, so that the increment starts from the sum
-registers, which stand beside the word register. Revision B's scan, reset,
-equivalence and whole sign-off were not run on this ECO.
+registers beside the word register (commit ``e3bb085``). The same ECO stage
+on the same layout (``eco_revb_r49b``) then adds 237 cells (18 repair
+buffers), removes 13, moves or resizes none of the layout, reroutes 338 nets
+with no router marker, and meets setup in the flow by +0.031 ns (from the sum
+register ``sum_im[6]`` to ``word[27]``; -1.238 ns before its repair). Its
+scan shift through 21,750 flops, its reset runs on RTL and netlist and its
+equivalence with revision B's RTL (exit 0) pass. Its whole sign-off was not
+run.

@@ -100,3 +100,4 @@ route_l1_r52,1,final,0.063,0.0,0.053,3350 crowded gcells,0 router markers after 
 eco_revb_r49,1,eco,-0.265,-2.5,0.058,,0 router markers,,"revision B ECO on route_l1_r49 (ECO stage of 9655ee9, revision B from eco/revb/): 214 cells added (12 repair buffers), 13 removed, none of the layout moved or resized; worst path from CTRL.round through the rounding's ripple increment into the word register, whose leaf is 0.27 ns earlier"
 route_l1_r53,1,final,-0.022,-0.0,0.069,3585 crowded gcells,0 router markers after mending,,"route_l1_r52's flow, second draw (PLACE_SEED=2): misses by 22 ps from u_twiddle_inverse2.out_im[0] to u_twiddle_inverse3.total_1[22]"
 route_l1_r54,1,final,0.311,0.0,0.052,2942 crowded gcells,0 router markers after mending,,"route_l1_r52's flow, third draw (PLACE_SEED=3)"
+eco_revb_r49b,1,eco,0.031,0.0,0.058,,0 router markers,,"revision B ECO on route_l1_r49 with CTRL.round selecting after the increment (e3bb085): 237 cells added (18 repair buffers), 13 removed, none of the layout moved or resized, 338 nets rerouted; scan (21750 flops) and reset runs pass; equivalent (exit 0)"
