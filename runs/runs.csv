@@ -93,7 +93,7 @@ route_l1_r45,1,final,0.095,0.0,0.037,2601 crowded gcells,0 router markers after 
 route_l1_r46,1,final,0.056,0.0,0.047,3601 crowded gcells,1 router marker and 1 wiring fault (a Metal1 ring),,"route_l1_r45 with 124 spare groups, draw 1; middle strip 84.1%; its sign-off (stopped) failed electrical on a scan_en net that the missing corridor forced around the weak column (1.316 ns of slew)"
 route_l1_r47,1,final,0.098,0.0,0.072,2249 crowded gcells,0 router markers after mending,,"route_l1_r46's flow, second draw (PLACE_SEED=2)"
 route_l1_r48,1,final,0.056,0.0,0.053,3204 crowded gcells,0 router markers after mending,,"route_l1_r46's flow, third draw (PLACE_SEED=3); its first try stopped at placement, where two output ports on one net met the do-not-touch port buffers"
-route_l1_r49,1,final,0.051,0.0,0.058,3490 crowded gcells,0 router markers after mending,,"flow of commit 9655ee9: 20 um gap beside the keep-out again; middle strip 85.3%; whole sign-off runs/signoff_r49.rst; check-spares failed (206.4 um in the band beside the keep-out)"
+route_l1_r49,1,final,0.051,0.0,0.058,3490 crowded gcells,0 router markers after mending,,"flow of commit 9655ee9: 20 um gap beside the keep-out again; middle strip 85.3%; whole sign-off SIGNOFF PASS, setup +0.170 ns, hold +0.026 ns (runs/signoff_r49.rst); check-spares failed (206.4 um in the band beside the keep-out)"
 route_l1_r50,1,final,0.049,0.0,0.076,2955 crowded gcells,0 router markers after mending,,"route_l1_r49's flow, second draw (PLACE_SEED=2)"
 route_l1_r51,1,final,0.052,0.0,0.058,3212 crowded gcells,0 router markers after mending,,"route_l1_r49's flow, third draw (PLACE_SEED=3)"
 route_l1_r52,1,final,0.063,0.0,0.053,3350 crowded gcells,0 router markers after mending,,"flow of commit aef0450: a spare group for every pitch of a slot or part of one (134 groups, farthest point 189.2 um); middle strip 86.3%; clock 11 to 14 levels, 2.087 to 2.566 ns, skew 0.479 ns at the slow corner; moment SRAM clocks lag by up to 0.073 ns"

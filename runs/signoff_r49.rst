@@ -3,8 +3,9 @@ Whole sign-off of run route_l1_r49
 
 ``signoff run signoff/windhoek_pcd.toml -j 8 --record`` on the routed layout
 of run ``route_l1_r49`` (the flow of commit ``9655ee9``, release 1.2 with the
-20 um gap beside the keep-out) RESULT_LINE The lines are the report's check
-lines.
+20 um gap beside the keep-out) ended ``SIGNOFF PASS`` with 29 checks passed
+after 1 hour 54 minutes, the drc check (6,582 s) most of it. It wrote
+``runs/signoff.csv``. The lines are the report's check lines.
 
 ::
 
@@ -37,6 +38,12 @@ lines.
     PASS  routing      6 of 6 items passed, 2316 s
     PASS  mutants      2 of 2 items passed, 2506 s
     PASS  rtl          7 of 7 items passed, 2754 s
+    PASS  drc          3 of 3 items passed, 6582 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS windhoek_pcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Worst slack in sign-off (``timing/*/*/setup.rpt`` and ``hold.rpt``): setup
 +0.170 ns in ``func`` at the slow corner (the flow read +0.051 ns), hold
