@@ -597,8 +597,8 @@ To use a cell, take its inputs off the tie net by cutting the tie wire at the
 pin, and route the new nets to its inputs and output. To use the spare flop:
 
 1. Connect ``CLK`` to the nearest clock leaf net (the output of a leaf
-   buffer) with fewer than 8 sinks, so that the leaf stays within the
-   fanout limit. The clock tree is otherwise unchanged, and the new sink must
+   buffer). Every leaf has at most 7 sinks, so it stays within the fanout
+   limit. The clock tree is otherwise unchanged, and the new sink must
    be listed under the sign-off configuration's ``[frozen]`` exceptions.
 2. Connect ``RESET_B`` to the reset net of a neighbouring flop of the same
    clock, or to the group's ``tie_high`` if the register needs no reset.
@@ -643,7 +643,9 @@ Clock tree
 
 The core clock ``clk`` is built in two parts. A fixed top carries the clock
 from the west-edge pin to one tap in each region of the floorplan, and the
-tree builder grows a local tree of at most 8 sinks a buffer below each tap.
+tree builder grows a local tree below each tap. A leaf buffer drives at most
+7 sinks, one below the library's fanout limit of 8, so that every leaf can
+take one more flop (the revision B flop, or a spare flop put to use).
 The top is then balanced against the local trees' measured insertion.
 ``flow/windhoek_pcd/cts.tcl`` finds every region by query, from the
 floorplan plan file and the SRAM instances, so the plan follows a changed

@@ -112,7 +112,7 @@ if {[llength $word_flops] == 0} {
     finding [expr {$chained == [llength $word_flops]}] "revision B site: $chained of [llength $word_flops] output word register flops on scan chains"
     if {$::env(CHECK_STAGE) eq "routed"} {
         set least [tcl::mathfunc::min {*}[dict values $leaves]]
-        finding [expr {$least < $cts_cluster_size}] "revision B site: [dict size $leaves] clock leaves drive the output word register, the least loaded with $least sinks (at most $cts_cluster_size)"
+        finding [expr {$least < $clock_max_fanout}] "revision B site: [dict size $leaves] clock leaves drive the output word register, the least loaded with $least sinks (fewer than $clock_max_fanout)"
     }
 }
 

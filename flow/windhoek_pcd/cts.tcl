@@ -358,7 +358,7 @@ set tree_args [list -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_bu
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_args
 
 # Build the local trees below the taps, and the pclk tree
-# Leaves of eight at most, as the library's fanout limit binds clock nets too
+# Leaves of cts_cluster_size, one below the library's fanout limit, which binds clock nets too
 set tree_nets {}
 dict for {name net} $tap_nets {
     lappend tree_nets [$net getName]

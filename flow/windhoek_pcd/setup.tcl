@@ -180,7 +180,11 @@ set routed_hold_margin 0.05
 set routed_setup_margin 0.12
 
 # Clock tree
-set cts_cluster_size 8
+# Leaves of seven sinks, one below the library's fanout limit of eight, so that the revision B flop or a spare flop
+# joins any leaf without a new buffer: with leaves of eight, route_l1_r52 left all 19 leaves of the output word
+# register full.
+set clock_max_fanout 8
+set cts_cluster_size 7
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set cts_max_skew 0.15
