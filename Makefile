@@ -7,6 +7,8 @@ THREADS ?= 8
 PLACE_SEED ?=
 BUILD ?= build/$(TOP)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# --record writes the whole sign-off's figures to runs/signoff.csv instead of comparing them
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include tb/bench.mk
@@ -120,12 +122,12 @@ signoff: final gds $(BUILD)/reports/6_route_short.txt check-routed check-eco-sit
 		clock-report-routed
 	python3 scripts/check_route.py $(BUILD)/reports/6_route_counts.txt $(BUILD)/reports/6_route_short.txt signoff/pending
 	python3 scripts/check_slack.py $(BUILD)/reports/6_final_figures.txt signoff/pending
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 
 # Revision B: the ECO on the routed database, its own checks and its whole sign-off
 # The configuration names the patched RTL and testbench copies as well as the ECO's files
 signoff-revb: eco eco-scan eco-xreset eco-equiv revb-rtl $(REVB_BENCH_FILE)
-	signoff run signoff/$(TOP)_revb.toml -j $(THREADS) --out build/signoff/$(TOP)_revb
+	signoff run signoff/$(TOP)_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_revb
 
 # Clock tree report of the routed layout
 # A broken limit passes only while signoff/pending lists clock_report with its figure
