@@ -124,8 +124,8 @@ sources.VSS = [["TopMetal2", 1.10, 2066.14], ["TopMetal2", 2911.06, 2066.14], ["
 [frozen]
 start = "build/windhoek_pcd/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.round$_DFFE_PP0P_", "load_slew20793", "rebuffer11267", "rebuffer12423", "rebuffer6783", "u_regs._0468_", "u_regs._0469_", "u_regs._0470_", "u_regs._0471_", "u_regs._0472_", "u_regs._0661_", "u_regs._0662_", "u_regs._0663_", "u_regs._0664_"]
-reason = "u_regs.round is the one new flop, the CTRL.round bit; it joins an existing clock leaf of the notch output word register and is the only new sink of the clock tree. The other names are cells that the ECO removes because nothing reads them any more: the buffers and hold cells on revision A's truncation wires from the sum registers to the word register, and the gates of the CTRL read-back that the new bit's read-back replaces. The ECO moves and resizes no cell of the layout"
+except = ["u_regs.round$_DFFE_PP0P_", "rebuffer11162", "rebuffer12241", "rebuffer14464", "rebuffer14465", "rebuffer23728", "rebuffer23814", "u_regs._0468_", "u_regs._0469_", "u_regs._0470_", "u_regs._0471_", "u_regs._0472_", "u_regs._0661_", "u_regs._0662_", "u_regs._0663_", "u_regs._0664_", "u_whiten_weak.u_coef._0351_"]
+reason = "u_regs.round is the one new flop, the CTRL.round bit; it joins an existing clock leaf of the notch output word register and is the only new sink of the clock tree. The other names are cells that the ECO removes because nothing reads them any more: the buffers, inverters and hold cells on revision A's truncation wires from the sum registers to the word register, and the gates of the CTRL read-back that the new bit's read-back replaces. The ECO moves and resizes no cell of the layout"
 
 # At most 400 cells added or moved by the ECO
 [[goal]]
