@@ -100,3 +100,50 @@ before the taps. Setup in the flow fell from +0.260 ns (``route_l1_r43``) to
 insertion, and the tree no longer spends skew on the worst paths. Balancing
 the taps on extracted wires and hanging each SRAM from the tap that clocks
 its bank registers are the next steps.
+
+Leaves of seven sinks
+---------------------
+
+On ``route_l1_r52`` every one of the 19 clock leaves that drive the output
+word register held 8 sinks, so revision B's new flop had no leaf to join and
+the revision B site check failed in CI's build of that draw. The tree builder
+now clusters at most 7 sinks a leaf, one below the library's fanout limit, so
+that every leaf takes one more flop. The tree of the default draw grew from
+4,031 to 4,412 cells, and the clock power at the typical corner stayed at
+61 to 62 mW (62.1 mW on ``route_l1_r52``). Figures from the clock report of
+each routed draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Levels
+     - Insertion, slow (ns)
+     - Skew, slow (ns)
+     - SRAM lead, slow / typical / fast (ns)
+     - Clock power, typical
+   * - ``route_l1_r55`` (default draw)
+     - 11 to 15
+     - 2.120 to 2.535
+     - 0.415
+     - 0.178 / 0.056 / 0.011 at least
+     - 61.3 mW, 6.3%
+   * - ``route_l1_r56`` (``PLACE_SEED=2``)
+     - 12 to 15
+     - 2.255 to 2.666
+     - 0.410
+     - 0.073 / -0.035 / -0.065 at least (moment SRAMs)
+     - 62.2 mW, 6.4%
+   * - ``route_l1_r57`` (``PLACE_SEED=3``)
+     - 10 to 14
+     - 2.037 to 2.481
+     - 0.444
+     - 0.181 / 0.053 / -0.004 at least (strong banks 2 and 6)
+     - 61.7 mW, 5.9%
+
+The draw that is signed off has no SRAM clock lag at any corner, but the
+other two do, by up to 65 ps at the fast corner, and the levels still differ
+from draw to draw by one or two, because the tree builder sets the depth of
+each local tree from where placement put the sinks. The skew aim of 0.25 ns
+and the insertion aim of 2.2 ns are missed on every draw;
+``signoff/pending`` lists them.

@@ -547,3 +547,53 @@ register ``sum_im[6]`` to ``word[27]``; -1.238 ns before its repair). Its
 scan shift through 21,750 flops, its reset runs on RTL and netlist and its
 equivalence with revision B's RTL (exit 0) pass. Its whole sign-off was not
 run.
+
+Release 1.2: the ECO on the signed-off layout
+---------------------------------------------
+
+The committed flow's default draw is ``route_l1_r55`` (leaves of seven
+sinks). The ECO stage and revision B's RTL are those of ``eco_revb_r49b``;
+only the ``[frozen] except`` line changed, since the repair buffers that the
+ECO removes from the truncation wires have other names on this layout
+(``make eco-except``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco_revb_r49b``
+     - ``eco_revb_r55``
+   * - Cells added (repair buffers)
+     - 237 (18)
+     - 235 (16)
+   * - Cells removed
+     - 13
+     - 16
+   * - Layout cells moved or resized
+     - 0
+     - 0
+   * - Nets rerouted, router markers
+     - 338, 0
+     - 333, 0
+   * - Setup, hold in the flow (ns)
+     - +0.031, +0.058
+     - -0.061, +0.042
+   * - Setup, hold in sign-off's slack check (ns)
+     - not run
+     - +0.134, +0.036
+
+The flow's worst path runs from the sum register ``sum_re[5]`` through the
+rounding's increment (17 gates) into ``word[45]``::
+
+    2.474  u_word.sum_re[5]$_DFF_P_/CLK    (launch leaf)
+    3.102  u_word.sum_re[5]$_DFF_P_/Q      (0.411 ns of slew on 5 loads)
+    8.481  revb_cell_28/Y                  (end of the increment)
+    9.505  u_word.word[45]/D
+    9.795  u_word.word[45]/CLK             (capture leaf 2.244 ns, after pessimism removal)
+   -0.061  slack
+
+The capture leaf is 0.23 ns earlier than the launch leaf. Sign-off's slack
+check of the same layout (``signoff run --only slack`` in a folder of its
+own) reads +0.134 ns, above the +0.10 ns aimed at:
+sign-off extracts and derates the clock paths its own way, and the flow's
+figures run below sign-off's on revision A as well (``runs/signoff.csv``).

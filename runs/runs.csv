@@ -101,3 +101,7 @@ eco_revb_r49,1,eco,-0.265,-2.5,0.058,,0 router markers,,"revision B ECO on route
 route_l1_r53,1,final,-0.022,-0.0,0.069,3585 crowded gcells,0 router markers after mending,,"route_l1_r52's flow, second draw (PLACE_SEED=2): misses by 22 ps from u_twiddle_inverse2.out_im[0] to u_twiddle_inverse3.total_1[22]"
 route_l1_r54,1,final,0.311,0.0,0.052,2942 crowded gcells,0 router markers after mending,,"route_l1_r52's flow, third draw (PLACE_SEED=3)"
 eco_revb_r49b,1,eco,0.031,0.0,0.058,,0 router markers,,"revision B ECO on route_l1_r49 with CTRL.round selecting after the increment (e3bb085): 237 cells added (18 repair buffers), 13 removed, none of the layout moved or resized, 338 nets rerouted; scan (21750 flops) and reset runs pass; equivalent (exit 0)"
+route_l1_r55,1,final,0.071,0.0,0.042,3226 crowded gcells,0 router markers after mending,,"flow of commit 22da05f (clock leaves of seven sinks), default draw and the layout of release 1.2's sign-offs; middle strip 86.2%; clock 11 to 15 levels, 2.120 to 2.535 ns, skew 0.415 ns at slow; SRAM lead 0.011 to 0.367 ns with no lag at any corner; 23 leaves drive the word register, the least loaded with 6 sinks"
+route_l1_r56,1,final,0.065,0.0,0.048,4328 crowded gcells,0 router markers after mending,,"route_l1_r55's flow, second draw (PLACE_SEED=2); middle strip 85.7%; clock 12 to 15 levels, 2.255 to 2.666 ns, skew 0.410 ns at slow; the moment SRAM clocks lag by up to 0.035 ns (typical) and 0.065 ns (fast)"
+route_l1_r57,1,final,0.024,0.0,0.056,2601 crowded gcells,0 router markers after mending,,"route_l1_r55's flow, third draw (PLACE_SEED=3); middle strip 85.5%; clock 10 to 14 levels, 2.037 to 2.481 ns, skew 0.444 ns at slow; strong banks 2 and 6 lag by 0.004 and 0.001 ns at the fast corner"
+eco_revb_r55,1,eco,-0.061,-0.1,0.042,,0 router markers,,"revision B ECO on route_l1_r55 (commit d3921d4): 235 cells added (16 repair buffers), 16 removed, none of the layout moved or resized, 333 nets rerouted; worst path from u_word.sum_re[5] through the rounding's increment into word[45], whose leaf is 0.23 ns earlier; sign-off's slack check alone on it: setup +0.134 ns, hold +0.036 ns"
