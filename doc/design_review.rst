@@ -330,7 +330,7 @@ part in it.
      - ``u_lag_strong`` and ``u_centre`` moved into the east strip (66 and 98
        nets cross the weak column on Metal5), the corridor beside the
        keep-out dropped, the middle and east strips sized for equal density.
-       The middle strip still ends at 86.3% (``route_l1_r52``), since its notch registers must
+       The middle strip still ends at 86.2% (``route_l1_r55``), since its notch registers must
        stay between the two columns' mouths; moving ``u_whiten_strong`` too
        did not route. Listed in ``signoff/pending`` (``region_density``).
      - ``scripts/check_floorplan.tcl`` on the routed layout;
@@ -343,7 +343,8 @@ part in it.
        XOR2, MUX2, a scan flop with reset, three ties) on a 180 um pitch over
        every strip and SRAM slot, placed FIXED and do-not-touch at the
        floorplan stage; every point of the rows within 195 um of a complete
-       group.
+       group. Clock leaves hold at most 7 sinks, so a spare flop joins any
+       leaf within the fanout limit of 8.
      - ``make check-spares`` and ``make check-spares-test`` (fails with one
        channel group removed); ``runs/spares.rst``
    * - G3
@@ -355,7 +356,9 @@ part in it.
        per region (tiles of at most 2,048 sinks in the strips, one tap per
        channel and band, one per clock gate), on Metal4 and Metal5 at twice
        width and spacing, local trees below each tap, and delay chains that
-       balance the taps. Insertion stays above the 2.2 ns aimed at (see the
+       balance the taps. On ``route_l1_r55``: 11 to 15 levels, 2.120 to
+       2.535 ns and 0.415 ns of skew at the slow corner, so the insertion and
+       skew aims are missed (listed in ``signoff/pending``, see the
        specification's clock tree section).
      - ``make clock-report-routed``; ``runs/clock_tree.rst``
    * - G4
@@ -368,10 +371,11 @@ part in it.
        ahead of the word register, and each unit leaves reset through a
        reset stage of its own beside it (``pcd_reset_stage``), so no recovery
        path into a unit's registers crosses a column.
-     - Three draws through the final stage: ``route_l1_r52`` and
-       ``route_l1_r54`` (``PLACE_SEED=3``) meet setup and hold in the flow,
-       ``route_l1_r53`` (``PLACE_SEED=2``) misses setup by 22 ps (row V12);
-       the three draws of ``route_l1_r49``'s flow all meet; reset bench runs
+     - Three draws of the committed flow through the final stage meet setup
+       and hold in the flow: ``route_l1_r55`` (+0.071 / +0.042 ns),
+       ``route_l1_r56`` (``PLACE_SEED=2``, +0.065 / +0.048 ns) and
+       ``route_l1_r57`` (``PLACE_SEED=3``, +0.024 / +0.056 ns); reset bench
+       runs
    * - G5
      - Revision B's sign-off setup was +0.028 ns: its rounding started from
        revision A's single-drive ripple sum, and 44 of its cells did not fit
@@ -380,8 +384,8 @@ part in it.
      - The sum registers ahead of the word register leave the rounding a
        whole cycle in both revisions, so revision B's RTL differs from A only
        by the rounding and ``CTRL.round``, and the ECO adds only those.
-     - Revision B's ECO on ``route_l1_r49`` (``eco_revb_r49b``: 237 cells
-       added, none moved, +0.031 ns in the flow; ``runs/eco_revb.rst``)
+     - Revision B's ECO on ``route_l1_r55`` (``eco_revb_r55``: 235 cells
+       added, none moved; ``runs/eco_revb.rst``) and its whole sign-off
    * - G6
      - The integration notes gave no clock insertion delay to balance the
        chip's tree against.
@@ -460,7 +464,7 @@ part in it.
      - serious
      - The corridor keeps 20 um and no row, as the band's only way into the
        east strip (without it a ``scan_en`` net broke the slew limit on
-       ``route_l1_r46``); the band routes at 79.7% (``route_l1_r52``). The middle strip's miss
+       ``route_l1_r46``); the band routes at 79.8% (``route_l1_r55``). The middle strip's miss
        is listed (row G1).
      - ``scripts/check_floorplan.tcl`` on the routed layout
    * - V7
@@ -498,9 +502,11 @@ part in it.
    * - V12
      - Two inverse transform paths stood at +0.127 and +0.133 ns in the flow.
      - minor
-     - None in the RTL yet. The second draw of the committed flow
-       (``route_l1_r53``) misses there by 22 ps in the flow, from
-       ``u_twiddle_inverse2.out_im[0]`` into the inverse3 multiply's pre-add.
+     - None in the RTL. The second draw of the flow of commit ``aef0450``
+       (``route_l1_r53``) missed there by 22 ps in the flow, from
+       ``u_twiddle_inverse2.out_im[0]`` into the inverse3 multiply's pre-add;
+       the three draws of the committed flow meet (``route_l1_r55`` to
+       ``route_l1_r57``). The path stays among the least margins.
      - Setup of the routed draws and sign-off
    * - V13
      - The plan named no scan chain or reset net for ``CTRL.round``.

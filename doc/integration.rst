@@ -452,22 +452,46 @@ Release 1.2
 
 Release 1.2 rebuilds revision A's layout on the same outline, keep-out, pins
 and supply straps. The figures above come from release 1.1; what changes for
-you in release 1.2 is listed here, with figures of run ``route_l1_r52``.
+you in release 1.2 is listed here, with figures of run ``route_l1_r55`` and
+its hand-off views.
 
 - Every pin stays exactly where release 1.1 put it.
 - The weak SRAM column and the two moment SRAMs stand 40.3 um further east.
   The strong column does not move.
-- ``clk`` has a designed tree: 11 to 14 levels, 2.087 to 2.566 ns of
-  insertion at the slow corner, 1.319 to 1.704 ns at the typical corner and
-  0.899 to 1.206 ns at the fast one, with the constraints' ``sg13g2_buf_4``
-  driver included. ``pclk`` reaches its 84 registers in 0.958 to 0.972 ns at
-  the slow corner.
+- ``clk`` has a designed tree of 11 to 15 levels. The insertion delays below
+  are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+  release 1.2 Liberty views at zero transition on the pin, without your
+  driver. The least ``clk`` figure is at an SRAM clock pin and the greatest
+  at a register. Revision B's views give the same figures within 1 ps.
 - The core units leave reset on the third ``clk`` edge after ``rst_n`` rises,
   one edge later than in release 1.1.
-- The base layers hold 134 spare cell groups (1,608 cells, 1.21% of the
+- The base layers hold 134 spare cell groups (1,608 cells, 1.22% of the
   cells) for changes after tapeout. A metal-only change rewires Metal1 to
   Metal5 and Via1 to Via4 only, and keeps the Metal1 rails, the Metal5
   straps over the SRAMs, TopMetal1, TopMetal2 and their vias, and every base
   layer. ``spec.rst`` (Spare cells) gives the groups and how a spare flop gets
   its clock, reset and scan connection.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, insertion delay
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk``, least
+     - 1.746
+     - 1.107
+     - 0.758
+   * - ``clk``, greatest
+     - 2.477
+     - 1.633
+     - 1.152
+   * - ``pclk``, least
+     - 0.878
+     - 0.551
+     - 0.374
+   * - ``pclk``, greatest
+     - 0.892
+     - 0.560
+     - 0.381

@@ -382,9 +382,9 @@ weak column's east mouths and the layout did not route (run
 Every region should hold at most 80% of its rows once routed
 (``scripts/check_floorplan.tcl``, fill excluded). The closing layout of
 release 1.1 held its middle strip at 94.4%. The regions of run
-``route_l1_r52``, the committed flow's layout of release 1.2, hold: west
-strip 74.6%, strong channels 62.4%, middle strip 86.3%, band under the weak
-column 79.7%, weak channels 64.3% and east strip 71.2%. The middle strip stays above
+``route_l1_r55``, the layout of release 1.2's sign-off, hold: west
+strip 72.8%, strong channels 62.5%, middle strip 86.2%, band under the weak
+column 79.8%, weak channels 64.1% and east strip 70.5%. The middle strip stays above
 80%, because its 708,000 um2 of notch registers (the transforms' delay
 storage and the centre alignment) must lie between the strong column's east
 mouths, where the notch path reads, and the weak column's west mouths, where
@@ -546,9 +546,9 @@ four groups in 784 um, the band's rows under the gap beside the keep-out lay
 
 The four targets of the middle strip that fall on the moment banks take the
 nearest free rows beside them, two in the channel between the banks and two
-above them. That is 134 groups and 1,608 cells, 22,368 um2, which is 1.21% of the
-132,403 cells of the routed layout (fill and SRAMs aside, run
-``route_l1_r52``). The strong column
+above them. That is 134 groups and 1,608 cells, 22,368 um2, which is 1.22% of the
+131,890 cells of the routed layout (fill and SRAMs aside, run
+``route_l1_r55``). The strong column
 has no row under its lowest pair, so it has no band of its own.
 
 Reach
@@ -629,7 +629,7 @@ layout and must see the check fail. Both run in ``ci-flow``, and
      - Groups complete
      - Points beyond 195 um
      - Farthest point (um)
-   * - Routed (``6_final.def``, run ``route_l1_r52``)
+   * - Routed (``6_final.def``, run ``route_l1_r55``)
      - 134 of 134
      - 0 of 84,431
      - 189.2 at (2,687.1, 2,069.6)
@@ -667,15 +667,15 @@ keep-out) joins the nearest one. The regions are:
 
 A strip is split into tiles of equal sink count, with at most
 ``clock_tap_sinks`` (2,048) sinks a tile and no tile longer than a channel
-(the column width, 790 um). 2,048 is four levels of eight below the tap with
-the leaves about seven full. A strip as one tap gave trees 10 to 19 levels
+(the column width, 790 um). 2,048 sinks take four levels below the tap:
+leaves of seven under three levels of up to eight. A strip as one tap gave trees 10 to 19 levels
 deep, because its sinks spanned 2,060 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Sinks (``route_l1_r52``)
+     - Sinks (``route_l1_r55``)
      - Tiles
      - Sinks a tap
    * - West strip, 70 x 2,060 um
@@ -774,13 +774,13 @@ SRAM clocks
 The SRAM clock pins are held off the tree while it is built, then each is
 joined to the clock net three levels above the leaf of its capture
 registers, as in release 1.1; two levels gave only 0.151 to 0.249 ns of lead
-at the slow corner. The lead is meant never to go below zero, which the
-moment SRAMs miss (see the results).
+at the slow corner. The lead is meant never to go below zero, which two of
+the three draws miss at the fast corner (see the results).
 
 Results
 ~~~~~~~
 
-Figures of the routed wires of run ``route_l1_r52``, extracted as sign-off
+Figures of the routed wires of run ``route_l1_r55``, extracted as sign-off
 does (``make clock-report-routed``):
 
 .. list-table::
@@ -790,22 +790,22 @@ does (``make clock-report-routed``):
      - Slow
      - Typical
      - Fast
-   * - ``clk``: 21,665 sinks, 11 to 14 levels; insertion (ns)
-     - 2.087 to 2.566
-     - 1.319 to 1.704
-     - 0.899 to 1.206
+   * - ``clk``: 21,665 sinks, 11 to 15 levels; insertion (ns)
+     - 2.120 to 2.535
+     - 1.343 to 1.668
+     - 0.915 to 1.172
    * - ``clk``: skew (ns)
-     - 0.479
-     - 0.384
-     - 0.307
+     - 0.415
+     - 0.325
+     - 0.257
    * - SRAM clock lead over its bank registers (ns)
-     - 0.023 to 0.362
-     - -0.054 to 0.228
-     - -0.073 to 0.154
+     - 0.178 to 0.367
+     - 0.056 to 0.232
+     - 0.011 to 0.159
    * - ``pclk``: 84 sinks, 7 levels; insertion (ns) and skew (ps)
-     - 0.958 to 0.972, 14
-     - 0.596 to 0.607, 10
-     - 0.400 to 0.408, 8
+     - 0.954 to 0.968, 14
+     - 0.595 to 0.604, 9
+     - 0.399 to 0.406, 7
 
 Against release 1.1 (``route_l1_r33``: 14 to 19 levels, 2.621 to 3.160 ns
 and 0.539 ns at the slow corner) the tree has fewer levels, 0.5 ns less
@@ -813,16 +813,19 @@ insertion and less skew, and the clock tree takes 6.3% of the power at the
 typical corner with clocks toggling every cycle and other inputs at 0.1
 transitions a cycle. It misses three aims of the plan:
 
-- Insertion reaches 2.566 ns, above the 2.2 ns aimed at. The top alone takes
+- Insertion reaches 2.535 ns, above the 2.2 ns aimed at. The top alone takes
   1.0 to 1.1 ns, because each group buffer drives about 0.8 pF of branch
   wire and taps, and the local trees add 0.65 to 1.1 ns.
-- Skew is 0.479 ns at the slow corner, above the 0.25 ns aimed at: the
+- Skew is 0.415 ns at the slow corner, above the 0.25 ns aimed at: the
   balancing times the taps on placement estimates, and the routed top and
   the trees behind the clock gates come out later than estimated.
-- The two moment SRAM clocks lag their bank registers by up to 0.073 ns at
-  the fast corner, since their capture registers' leaf lies on a shallower
-  branch than the write registers of the same bank. ``signoff/pending``
-  lists it. Hold into those SRAMs is still met in the flow (run ``route_l1_r52``).
+- The SRAM clocks lead on this draw, but not on every draw: on
+  ``route_l1_r56`` the two moment SRAM clocks lag their bank registers by up
+  to 0.065 ns at the fast corner, and on ``route_l1_r57`` two strong banks by
+  up to 0.004 ns, since placement decides how deep a bank's register leaf
+  lies below the level that the SRAM hangs from. The levels also differ by
+  one or two between draws (10 to 15). ``signoff/pending`` lists it. Hold
+  into those SRAMs is still met in the flow on both draws.
 
 Revision B
 ----------
@@ -847,19 +850,20 @@ The site is checked on the routed layout by ``make check-eco-site``: at least
 2,700 um2 of fill or empty rows within 20 um of the 64 output word flops
 (``u_notch.g_stream[0].u_word.word``), all 64 flops on scan chains, and at
 least one clock leaf of the register with fewer than 8 sinks, which the new
-flop joins. The new flop's reset is ``u_regs``' reset stage output, which
+flop joins (every leaf holds at most 7). The new flop's reset is ``u_regs``' reset stage output, which
 releases on the same edge as the notch's. The placement holds the room with
 two hard blockages just above and below the register, and two beside
 ``CTRL.enable``, sized for about 250 cells at 70% density; the ECO stage
-removes them. On run ``route_l1_r49`` 3,480 um2 are free within 20 um of the
-register, and the least loaded of its 22 clock leaves has 6 sinks.
+removes them. On run ``route_l1_r55`` 2,746 um2 are free within 20 um of the
+register, and the least loaded of its 23 clock leaves has 6 sinks.
 
-The ECO on ``route_l1_r49`` (``eco_revb_r49b``, ``runs/eco_revb.rst``) adds
-237 cells (18 of them repair buffers) and removes 13, and moves or resizes no
-cell of the layout; setup is +0.031 ns in the flow. ``CTRL.round`` only
+The ECO on ``route_l1_r55`` (``eco_revb_r55``, ``runs/eco_revb.rst``) adds
+235 cells (16 of them repair buffers) and removes 16, and moves or resizes no
+cell of the layout. The flow reads -0.061 ns of setup, since the word
+register's leaf is 0.23 ns earlier than the sum registers', and sign-off's
+timing of the same layout reads +0.134 ns. ``CTRL.round`` only
 selects the rounded or the truncated value after the increment: where it
 gated the increment's carry-in, the whole ripple of 20 gates lay behind the
 new flop and the same ECO missed by 0.265 ns in the flow (``eco_revb_r49``).
-The new flop's scan shift (21,750 flops), the reset runs and the
-equivalence with revision B's RTL pass; revision B's whole sign-off has not
-run on it.
+Its scan shift, reset runs, equivalence with revision B's RTL and whole
+sign-off are in the README.
