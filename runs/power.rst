@@ -41,13 +41,13 @@ that repair swapped for delay cells.
      - 62,423
      - 43.535
      - 19.8%
-     - 57.444 (4,139 cells)
+     - 57.701 (4,439 cells)
    * - Registers
      - 21,501
      - 1,366,951
      - 140.229
      - 63.8%
-     - 141.970 (21,873 cells)
+     - 142.059 (21,883 cells)
    * - SRAMs
      - 18
      - 2,500,616
@@ -59,41 +59,43 @@ that repair swapped for delay cells.
      - 837,955
      - 27.792
      - 12.6%
-     - 27.068
+     - 27.194
    * - Hold and delay cells
      - 2,461
      - 29,342
      - 1.235
      - 0.6%
-     - 1.553 (2,608 cells, 34,782 um2)
+     - 1.920 (3,740 cells, 49,248 um2)
    * - Tie cells
      - 8,333
      - 60,478
      - 0.000
      - 0.0%
-     - 0.000 (8,560 cells)
+     - 0.000 (8,579 cells)
    * - Other: port buffers, scan enable tree, antenna diodes and fill
      - 94,923
      - 836,019
      - 0.011
      - 0.0%
-     - 0.103
+     - 0.105
    * - Total
      - 220,524
      - 5,693,784
      - 219.789
      - 100%
-     - 235.126
+     - 235.966
 
-The after column is run ``route_l1_r49`` of release 1.2 (``make
+The after column is run ``route_l1_r55`` of release 1.2 (``make
 power-report`` on the layout that its whole sign-off read, with that
-sign-off's workload activity), 0.58% above the 233.767 mW of sign-off's own
-table. The designed clock tree takes 13.9 mW more than release 1.1's (4,139
-cells against 3,778, with the balancing chains and the top's nets at twice
-width), the 248 new registers of the RTL 1.7 mW, and the hold and delay cells grow to 2,608 (1,571 of them
-``sg13g2_dlygate4sd3_1``). The other-group row of the after column holds the
-port buffers alone; the scan enable tree, antenna diodes and fill take no
-power.
+sign-off's workload activity), 0.58% above the 234.608 mW of sign-off's own
+table. The designed clock tree takes 14.2 mW more than release 1.1's (4,439
+cells against 3,778, with the balancing chains, the top's nets at twice
+width and leaves of seven sinks), the 248 new registers of the RTL and the
+134 spare flops 1.8 mW, and the hold and delay cells grow to 3,740 (2,129 of them
+``sg13g2_dlygate4sd3_1``). On run
+``route_l1_r49`` (leaves of eight) the after column read 235.126 mW, with
+2,608 hold and delay cells. The port buffers take 0.105 mW; the scan enable
+tree, antenna diodes and fill take no power.
 
 Registers take almost two thirds, and nearly all of it is internal power
 (131.9 of 140.2 mW). The 1,817 registers whose output never toggles in the
