@@ -597,3 +597,6 @@ check of the same layout (``signoff run --only slack`` in a folder of its
 own) reads +0.134 ns, above the +0.10 ns aimed at:
 sign-off extracts and derates the clock paths its own way, and the flow's
 figures run below sign-off's on revision A as well (``runs/signoff.csv``).
+
+Revision B's whole sign-off on this layout ended ``SIGNOFF PASS`` with the
+same +0.134 ns of setup (``runs/signoff_revb_r55.rst``).
