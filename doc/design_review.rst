@@ -385,7 +385,8 @@ part in it.
        whole cycle in both revisions, so revision B's RTL differs from A only
        by the rounding and ``CTRL.round``, and the ECO adds only those.
      - Revision B's ECO on ``route_l1_r55`` (``eco_revb_r55``: 235 cells
-       added, none moved; ``runs/eco_revb.rst``) and its whole sign-off
+       added, none moved; ``runs/eco_revb.rst``) and its whole sign-off,
+       ``SIGNOFF PASS`` with +0.134 ns of setup (``runs/signoff_revb_r55.rst``)
    * - G6
      - The integration notes gave no clock insertion delay to balance the
        chip's tree against.
@@ -419,8 +420,10 @@ part in it.
        revision B's RTL and testbench are committed sources in ``eco/revb/``,
        from which the patches are written, and ``eco/design_revb.json`` names
        only committed files.
-     - Sign-off's lock and design checks of revision B; the make recipe's
-       comparison of the patched copies with ``eco/revb/``
+     - From a clean clone of ``d3921d4``, ``make -k signoff`` and then
+       ``make -k signoff-revb`` each ended ``SIGNOFF PASS``
+       (``runs/signoff_r55.rst``, ``runs/signoff_revb_r55.rst``); the make
+       recipe's comparison of the patched copies with ``eco/revb/``
    * - V1
      - ``pcd_lag`` squares its input in the cycle it arrives; moved east, the
        whitened samples cross at least 791 um of Metal5 over SRAMs, which
