@@ -48,3 +48,18 @@ views-check:
 # Revision B: the same views from its ECO database
 views-revb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) views BUILD=$(REVB_BUILD) VIEWS_STAGE=6_eco
+
+# Clock insertion and port arcs of the written views, one corner and one part a session
+.PHONY: view-clocks
+view-clocks:
+	@mkdir -p $(BUILD)/reports $(VIEWS_LOGS)
+	@rm -f $(BUILD)/reports/view_clocks.txt
+	@for corner in $(VIEWS_CORNERS); do for part in flat model; do \
+		echo "view clocks: $$corner corner, $$part"; \
+		log=$(VIEWS_LOGS)/view_clocks_$${corner}_$$part.log; \
+		VIEW_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_PART=$$part FLOW_BLOCK=flow/$(TOP) \
+			sta -exit -no_init -no_splash -threads $(THREADS) scripts/view_clocks.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+		grep -E '^view clocks:|^Net |^ Total capacitance' $$log >> $(BUILD)/reports/view_clocks.txt; \
+	done; done
+	@cat $(BUILD)/reports/view_clocks.txt
