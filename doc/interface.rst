@@ -26,6 +26,11 @@ Clocks and resets
    * - ``presetn``
      - APB reset, active low.
 
+Either clock may run below its nominal frequency, and ``pclk`` may stop at any
+time while ``rst_n`` is high. The core runs on ``clk`` alone, and an APB
+access waits while ``pclk`` is stopped. The rules below are given in cycles of
+each clock, with their time at the nominal clocks.
+
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The core reset then passes one more register
 for each unit, placed beside the unit and cleared by ``rst_n`` itself, so
@@ -60,25 +65,33 @@ registers. Segments in flight and records not yet delivered are lost, and the
 ingress then waits for a new segment, as Input stream describes. The APB
 side keeps running: an access whose access phase starts while the core is in
 reset, or that is waiting on the core when ``rst_n`` falls, ends with
-``apb_slverr`` high and has no effect. The reset state of ``u_regs`` reaches
-``pclk`` through a synchronizer, so the bridge never sees the core out of
-reset before the registers are. An access that starts within five ``pclk``
-cycles after ``rst_n`` rises may therefore also end with ``apb_slverr``: the
-registers leave reset at most four ``clk`` periods (30.8 ns) after
+``apb_slverr`` high and has no effect. An access that the core has already
+answered when ``rst_n`` falls, while the answer is still crossing to ``pclk``,
+can end either way: with ``apb_slverr``, or without it and, for a read, with
+the value from before the reset.
+
+The reset state of ``u_regs`` reaches ``pclk`` through a synchronizer, so the
+bridge never sees the core out of reset before the registers are. An access
+that starts within four ``clk`` periods plus three ``pclk`` periods after
+``rst_n`` rises (91 ns at the nominal clocks) may therefore also end with
+``apb_slverr``. The registers leave reset at most four ``clk`` periods after
 ``rst_n`` rises, the edge that the synchronizer may miss included, and the
-``pclk`` synchronizer takes up to three ``pclk`` edges (60 ns) more, 91 ns
-in all. Such an access has no effect. Any access that
-ends without ``apb_slverr`` has had its full effect.
+``pclk`` synchronizer takes up to three ``pclk`` edges more. Such an access
+has no effect. Any access that ends without ``apb_slverr`` has had its full
+effect.
 
 While ``presetn`` is low, ``apb_ready`` and ``apb_slverr`` are low and the
 APB bridge returns to idle. The core keeps processing. A write under way when
 ``presetn`` falls is either performed whole or not at all, never with a
 partial address or data. After ``presetn`` rises, the bridge starts the next
-access only once the core has finished the previous one.
+access only once the core has finished the previous one. An access may begin
+on any ``pclk`` edge after ``presetn`` rises, since the bridge holds
+``apb_ready`` low until it takes the access.
 
-Both resets must stay low for at least 100 ns (five ``pclk`` cycles, thirteen
-``clk`` cycles). That is long enough for the core's reset state to be seen by
-the ``pclk`` synchronizer, which needs three ``pclk`` edges, and for every
+Both resets must stay low for at least 100 ns, five ``pclk`` cycles and
+thirteen ``clk`` cycles, with both clocks running (at the nominal clocks the
+three are the same time). That is long enough for the core's reset state to
+be seen by the ``pclk`` synchronizer, which needs three ``pclk`` edges, and for every
 pipeline to be cleared, which is immediate because every valid and state
 register has an asynchronous reset. Data registers that only hold a value
 across a handshake have no reset. The units' reset registers leave the
@@ -263,10 +276,11 @@ Each gate of each complete segment gives two records, one per trip.
        records of a gate)
    * - 68
      - ``r1_sat``
-     - Weak only: R1 clamped after leakage subtraction
+     - R1 clamped after leakage subtraction. Weak only; 0 in strong records.
    * - 67
      - ``r0_clip``
-     - Weak only: R0 clipped at zero after leakage subtraction
+     - R0 clipped at zero after leakage subtraction. Weak only; 0 in strong
+       records.
    * - 66
      - ``white_sat``
      - A whitening output of this trip and gate was clamped
@@ -293,11 +307,23 @@ and holds its inputs: no record is lost or repeated.
 Throughput and latency
 ----------------------
 
-At two lanes, with ``rec_ready`` high and beats offered back to back, the core
-accepts a segment every 2,048 cycles (4,096 at one lane) indefinitely. The
-last record of a segment leaves at most 4,300 cycles after the segment's last
-beat is accepted (8,600 at one lane), in practice about 4,560 cycles at one
-lane.
+With ``rec_ready`` high and beats offered back to back, the core accepts a
+segment every ``4,096 / LANES`` cycles (2,048 at two lanes). A strong pass
+starts only at a gate-slot boundary, every ``128 / LANES`` cycles. After a
+pause in the input, the strong pass of the first segment after it can
+therefore start up to one gate slot after that segment's last beat.
+``in_ready`` then falls once, for less than one gate slot, between the second
+and the third segment. From then on the input stays aligned to the gate
+slots and no cycle is lost.
+
+With pauses between segments, the period is at most the offered period plus
+one gate slot. A source that pauses for ``64 / LANES`` cycles or more before
+each segment is not held by ``in_ready``.
+
+The last record of a segment leaves at most 2.1 segment periods after the
+segment's last beat is accepted (4,300 cycles at two lanes, 8,600 at one
+lane). With beats back to back this takes about 4,560 cycles at one lane,
+and up to one gate slot more for the first segment after a pause.
 
 Registers
 ---------
@@ -330,7 +356,7 @@ number.
      - 0
      - bit 0 ``busy``: a segment is being received, is held, is in a pass,
        or has records not yet taken; bits 7:4 ``entries``: record FIFO
-       entries used or reserved
+       entries used or reserved, the record at ``rec_data`` included
        (0 to 8)
    * - 0x008
      - ``SATCNT``
@@ -397,10 +423,14 @@ tables (see Revision B). To change the configuration, clear ``CTRL.enable``,
 let the source finish the segment it has begun, wait until ``STATUS.busy``
 reads 0, write the new values and set ``CTRL.enable`` again.
 
-An APB access takes several ``pclk`` cycles (up to seven at the nominal
-clocks), since each one crosses into the ``clk`` domain and back, and the
-core answers two ``clk`` cycles after the request reaches it. Accesses are
-handled one at a time, in order.
+An APB access takes up to eight ``pclk`` cycles from its setup phase to the
+edge that samples ``apb_ready`` at the nominal clocks, and up to seven when an
+idle ``pclk`` cycle comes before its setup phase. Each access crosses into
+the ``clk`` domain and back, and the core answers two ``clk`` cycles after the
+request reaches it. The bridge starts a request only once the previous
+acknowledge has fallen through its two-stage synchronizer, so an access whose
+setup phase follows the previous ``apb_ready`` at once can wait one cycle
+more. Accesses are handled one at a time, in order.
 
 Arithmetic
 ----------

@@ -95,13 +95,19 @@ Throughput and latency
 
 A segment is 4,096 samples, so the ingress takes ``4,096 / LANES`` cycles for
 it, and the strong pass takes 32 gate slots of 16 frames, which is the same
-number. Neither may lose a cycle at a handover. The strong pass therefore
-hands its half back to the ingress during its last gate slot, timed so that
-the ingress's first writes land just after the pass's last read of the half.
-The next segment is then complete when the pass that follows begins. At two
-lanes this gives 2,048 cycles a segment, 15.75 us at 130 MHz. 48 beams of two
-polarizations and 32 gates per segment need one segment per 2,048 cycles with
-10% margin, which this meets exactly.
+number. With beats back to back, neither may lose a cycle at a handover. The
+strong pass therefore hands its half back to the ingress during its last gate
+slot, timed so that the ingress's first writes land just after the pass's
+last read of the half. The next segment is then complete when the pass that
+follows begins. At two lanes this gives 2,048 cycles a segment, 15.75 us at
+130 MHz. 48 beams of two polarizations and 32 gates per segment need one
+segment per 2,048 cycles with 10% margin, which this meets exactly.
+
+A strong pass starts only at a gate-slot boundary. After a pause in the
+input, the first pass can therefore start up to one gate slot after its
+segment's last beat, and the ingress loses less than one gate slot once,
+before the third segment. It stays aligned to the gate slots from then on
+(``interface.rst``, Throughput and latency).
 
 The latency from a segment's last beat to its last record is about one
 period of strong pass, the notch pipeline (a little over two gate slots), the
@@ -364,9 +370,7 @@ density of their synthesized cells, counting half of the channel halves next
 to the middle strip to it (the share that its transform storage took on run
 ``route_l1_r40``). The east strip cannot be narrower than the keep-out and
 its gap, and that bound decides: the east strip is 420.0 um wide and the
-middle strip 821.0 um. Against release 1.1 the weak column and the moment
-SRAMs stand 40.3 um further east; the strong column and every pin stay where
-they were.
+middle strip 821.0 um.
 
 ``u_lag_strong`` and ``u_centre`` sit in the east strip beside the egress,
 which formats the strong record from their sums. The floorplan stage counts
@@ -380,8 +384,7 @@ weak column's east mouths and the layout did not route (run
 ``route_l1_r41``, ``runs/strips.rst``).
 
 Every region should hold at most 80% of its rows once routed
-(``scripts/check_floorplan.tcl``, fill excluded). The closing layout of
-release 1.1 held its middle strip at 94.4%. The regions of run
+(``scripts/check_floorplan.tcl``, fill excluded). The regions of run
 ``route_l1_r55``, the layout of release 1.2's sign-off, hold: west
 strip 72.8%, strong channels 62.5%, middle strip 86.2%, band under the weak
 column 79.8%, weak channels 64.1% and east strip 70.5%. The middle strip stays above
@@ -773,7 +776,7 @@ SRAM clocks
 
 The SRAM clock pins are held off the tree while it is built, then each is
 joined to the clock net three levels above the leaf of its capture
-registers, as in release 1.1; two levels gave only 0.151 to 0.249 ns of lead
+registers, since two levels gave only 0.151 to 0.249 ns of lead
 at the slow corner. The lead is meant never to go below zero, which two of
 the three draws miss at the fast corner (see the results).
 
@@ -807,11 +810,9 @@ does (``make clock-report-routed``):
      - 0.595 to 0.604, 9
      - 0.399 to 0.406, 7
 
-Against release 1.1 (``route_l1_r33``: 14 to 19 levels, 2.621 to 3.160 ns
-and 0.539 ns at the slow corner) the tree has fewer levels, 0.5 ns less
-insertion and less skew, and the clock tree takes 6.3% of the power at the
-typical corner with clocks toggling every cycle and other inputs at 0.1
-transitions a cycle. It misses three aims of the plan:
+The clock tree takes 6.3% of the power at the typical corner with clocks
+toggling every cycle and other inputs at 0.1 transitions a cycle. It misses
+three aims of the plan:
 
 - Insertion reaches 2.535 ns, above the 2.2 ns aimed at. The top alone takes
   1.0 to 1.1 ns, because each group buffer drives about 0.8 pF of branch
