@@ -391,11 +391,14 @@ part in it.
      - The integration notes gave no clock insertion delay to balance the
        chip's tree against.
      - minor
-     - ``doc/integration.rst`` gives the least and greatest insertion of
-       ``clk`` and ``pclk`` at each corner. The Liberty views' arcs include
-       the tree: their setup, hold and clock-to-output figures equal flat
-       timing with the register's clock arrival within 1 ps.
-     - ``runs/power.rst`` and the views' read-back
+     - ``doc/integration.rst`` gives the least, mean and greatest insertion
+       of ``clk`` and ``pclk`` at each corner. The Liberty views' arcs
+       include the tree: their ``in_valid`` setup and hold arcs equal the
+       flat paths with the 5% derates within 1 ps, and the ``in_ready``
+       clock-to-output arc equals the flat path without derates, which the
+       notes tell the chip to derate at the top.
+     - ``make view-clocks`` on the views of ``route_l1_r55`` and
+       ``eco_revb_r55``
    * - G7
      - Revision B's ``[frozen]`` reason said that the sizing slid layout
        gates within their row, while the ECO moved none.

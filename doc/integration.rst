@@ -9,9 +9,10 @@ TopMetal2 straps that cross it. This guide gives what
 you need to place, connect, power and time it. ``interface.rst`` gives the
 behaviour at the ports and registers, and ``spec.rst`` the design.
 
-Figures taken from a layout come from run ``route_l1_r33``, the closing layout
-of revision A; revision B keeps every pin, strap and clock of it. Coordinates are
-in um from the die's lower-left corner.
+Figures taken from a layout come from run ``route_l1_r55``, the layout of
+release 1.2, and its hand-off views. Revision B's ECO (run ``eco_revb_r55``)
+keeps every pin, strap and clock of it. Coordinates are in um from the die's
+lower-left corner.
 
 Pins
 ----
@@ -28,7 +29,7 @@ Both count from the mean clock arrival at the block's registers, with a
    * - Edge
      - Pins
      - Layer
-     - Span (run ``route_l1_r33``)
+     - Span
      - Clock
      - Budget in / out (func)
    * - West (x = 0)
@@ -107,33 +108,22 @@ clock tree's root is near the centre of the middle strip, fed from ``clk`` on
 the west edge.
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. Both must stay low for at least 100 ns (five
-``pclk`` cycles, thirteen ``clk`` cycles). They may be asserted in any order
-and overlap in any way.
-
-While ``rst_n`` alone is low, ``in_ready`` and ``rec_valid`` are low and every
-core register, the configuration registers included, returns to its reset
-value. Segments in flight and records not yet delivered are lost. The APB side
-keeps running, and an access that starts while the core is in reset, or waits
-on the core when ``rst_n`` falls, ends with ``apb_slverr`` and has no effect.
-An access that starts within five ``pclk`` cycles after ``rst_n`` rises may
-also end with ``apb_slverr``, again with no effect.
-
-While ``presetn`` alone is low, ``apb_ready`` and ``apb_slverr`` are low and
-the APB bridge returns to idle. The core keeps processing. A write under way
-when ``presetn`` falls is performed whole or not at all. After ``presetn``
-rises, the bridge starts the next access only once the core has finished the
-previous one.
+synchronizer in its own domain, and the two may be asserted in any order and
+overlap in any way. ``interface.rst`` (Clocks and resets) gives their minimum
+length, what a reset of one domain alone does and how an APB access around a
+reset ends.
 
 Clock insertion
 ---------------
 
 Each clock has its own tree inside the block, from its pin to the clock pins
 of the registers and, for ``clk``, of the 18 SRAMs. The SRAMs are clocked
-ahead of their bank registers, so the earliest ``clk`` sink is an SRAM. The table gives the insertion delay from the pin to the sinks on the
-routed wires of run ``route_l1_r33``, for a rising edge with no transition
-at the pin and no on-chip variation derate. The parasitics are those of the
-hand-off SPEF of each corner.
+ahead of their bank registers, so the earliest ``clk`` sink is an SRAM. The
+table gives the insertion delay from the pin to the sinks for a rising edge
+with no transition at the pin and no on-chip variation derate, timed on the
+hand-off netlist with the SPEF of each corner (``make view-clocks``).
+Revision B's views, with one more register on ``clk``, give the same figures
+within 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -143,43 +133,40 @@ hand-off SPEF of each corner.
      - Typical (ns)
      - Fast (ns)
    * - ``clk``, least, at an SRAM clock pin
-     - 1.777
-     - 1.117
-     - 0.756
-   * - ``clk``, least at a register (21,417 registers)
-     - 2.519
-     - 1.588
-     - 1.066
+     - 1.745
+     - 1.107
+     - 0.758
+   * - ``clk``, least at a register (21,665 registers)
+     - 2.060
+     - 1.309
+     - 0.894
    * - ``clk``, mean of the registers
-     - 2.648
-     - 1.676
-     - 1.134
+     - 2.252
+     - 1.450
+     - 1.002
    * - ``clk``, greatest, at a register
-     - 3.057
-     - 1.941
-     - 1.339
+     - 2.476
+     - 1.633
+     - 1.152
    * - ``pclk``, least (84 registers)
-     - 0.409
-     - 0.263
-     - 0.183
+     - 0.878
+     - 0.551
+     - 0.374
    * - ``pclk``, mean
-     - 0.416
-     - 0.268
-     - 0.186
+     - 0.886
+     - 0.556
+     - 0.378
    * - ``pclk``, greatest
-     - 0.422
-     - 0.271
-     - 0.189
+     - 0.892
+     - 0.560
+     - 0.381
 
-Your own driver adds its delay into the pin's load (43 fF on ``clk``, 66 fF
-on ``pclk``) to every figure. The block's constraints assume a
-``sg13g2_buf_4``, which adds 0.102, 0.058 and 0.032 ns on ``clk`` and 0.140,
-0.078 and 0.041 ns on ``pclk`` at the slow, typical and fast corners. The
+Your own driver adds its delay into the pin's load (about 21 fF on ``clk``
+and 29 fF on ``pclk``) to every figure. The block's constraints assume a
+``sg13g2_buf_4``, which adds 0.059, 0.034 and 0.020 ns on ``clk`` and 0.076,
+0.044 and 0.025 ns on ``pclk`` at the slow, typical and fast corners. The
 block's own clock report (``make clock-report-routed``) includes that driver,
-which is why it gives ``clk`` as 2.621 to 3.160 ns at the slow corner. Sign-off's
-own extraction holds less capacitance, so its arrivals read about 15 ps
-earlier at the slow corner (a mean ``clk`` arrival of 2.734 ns with the
-driver, against 2.750 ns in the clock report).
+which is why it gives ``clk`` as 2.120 to 2.535 ns at the slow corner.
 
 Clock in the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,21 +175,25 @@ The Liberty views contain the tree. Every setup, hold and clock-to-output arc
 is measured from the ``clk`` or ``pclk`` pin, so you must not add the block's
 insertion to its clock pins again as a latency. Each clock pin also carries
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, whose values at
-zero transition are exactly the least and greatest insertion in the table
-above (for example 1.777 and 3.057 ns for ``clk`` at slow). Your clock tree
-tool can take the pin's insertion from them.
+zero transition are the least and greatest insertion in the table above,
+within 1 ps (1.746 and 2.477 ns for ``clk`` at slow). Your clock tree tool
+can take the pin's insertion from them. Time the block with propagated
+clocks. With ideal clocks, a timer takes these arcs out of the others, as if
+the block's registers were clocked at the pin (the ``in_valid`` setup arc
+then reads 2.264 ns at slow, not 0.518 ns).
 
-Inside the arcs the capture clock is derated by 5%, early for setup and late
-for hold, as the block's sign-off does, and no clock uncertainty is
-included, so you add your own. If you derate cell delays at the top, that
-derate also lands on the clock-to-output arcs, which already hold the
-block's own, so those paths come out slightly pessimistic.
+Inside the setup and hold arcs, the block's paths carry the 5% derates of its
+sign-off, with the capture clock derated early for setup and late for hold.
+No clock uncertainty is included, so you add your own. The clock-to-output
+arcs carry no derate. Derate them at the top as you derate your own cells,
+since a 5% late derate on them gives the block's own figure.
 
 This was checked by timing the hand-off netlist and SPEF of each corner with
-the functional constraints less their driving cells, and comparing the
-``in_valid`` arcs of each view at zero transition with the flat path. The
-arc equals the flat data delay from the pin, less the capture register's
-clock arrival, plus its library setup or hold time.
+the functional constraints less their driving cells and clock uncertainty,
+and the Liberty view of the same corner in a wrapper with propagated clocks,
+each corner in a session of its own (``make view-clocks``). An arc equals
+the flat data delay from the pin, less the capture register's clock arrival,
+plus its library setup or hold time.
 
 .. list-table::
    :header-rows: 1
@@ -214,38 +205,40 @@ clock arrival, plus its library setup or hold time.
      - View (ns)
    * - Setup, rising data
      - slow
-     - 2.626
-     - 0.063
-     - 0.064
+     - 2.092
+     - 0.519
+     - 0.518
    * - Setup, rising data
      - typical
-     - 1.646
-     - -0.045
-     - -0.045
+     - 1.333
+     - 0.251
+     - 0.252
    * - Setup, rising data
      - fast
-     - 1.100
-     - -0.083
-     - -0.083
+     - 0.919
+     - 0.108
+     - 0.108
    * - Hold, falling data
      - slow
-     - 3.110
-     - 2.014
-     - 2.013
+     - 2.312
+     - 1.502
+     - 1.503
    * - Hold, falling data
      - typical
-     - 1.971
-     - 1.308
-     - 1.307
+     - 1.474
+     - 0.970
+     - 0.970
    * - Hold, falling data
      - fast
-     - 1.325
-     - 0.907
-     - 0.906
+     - 1.016
+     - 0.689
+     - 0.689
 
-The clock-to-output arcs hold the tree in the same way. ``in_ready`` leaves
-3.87 ns after the ``clk`` edge at the slow corner and the lightest load, of
-which 3.09 ns is the late-derated clock arrival at its register.
+The clock-to-output arcs hold the tree in the same way. In the slow view
+``in_ready`` leaves 3.520 ns after the ``clk`` edge at zero transition and
+the lightest load (1.5 fF), which equals the flat path without derates
+(3.518 ns, of which 2.202 ns is the clock arrival at its register). With the
+block's 5% late derate the flat path is 3.694 ns.
 
 Scan
 ----
@@ -259,17 +252,79 @@ tester controls reset during scan. In functional use both ports must be low.
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Flops per chain (run ``route_l1_r33``)
-   * - 0 to 14
+     - Flops, revision A
+     - Flops, revision B
+   * - 0
      - ``clk``
-     - 1,426 to 1,430 (1,428 in nine of them)
+     - 1,444
+     - 1,444
+   * - 1
+     - ``clk``
+     - 1,443
+     - 1,443
+   * - 2
+     - ``clk``
+     - 1,447
+     - 1,447
+   * - 3
+     - ``clk``
+     - 1,444
+     - 1,444
+   * - 4
+     - ``clk``
+     - 1,442
+     - 1,442
+   * - 5
+     - ``clk``
+     - 1,446
+     - 1,446
+   * - 6
+     - ``clk``
+     - 1,444
+     - 1,444
+   * - 7
+     - ``clk``
+     - 1,446
+     - 1,446
+   * - 8
+     - ``clk``
+     - 1,443
+     - 1,443
+   * - 9
+     - ``clk``
+     - 1,444
+     - 1,444
+   * - 10
+     - ``clk``
+     - 1,444
+     - 1,444
+   * - 11
+     - ``clk``
+     - 1,444
+     - 1,444
+   * - 12
+     - ``clk``
+     - 1,444
+     - 1,444
+   * - 13
+     - ``clk``
+     - 1,444
+     - 1,445
+   * - 14
+     - ``clk``
+     - 1,446
+     - 1,446
    * - 15
      - ``pclk``
      - 84
+     - 84
 
-That is 21,501 flops, every register of the design.
+That is 21,749 flops in revision A and 21,750 in revision B (its new flop is
+on chain 13), every register of the design but the 134 spare flops, which
+stay off the chains. The scan shift runs through the layouts' netlists
+(``make scan``, ``make eco-scan``) measured these lengths.
 
 Power
 -----
@@ -297,11 +352,11 @@ the keep-out, so they can be fed only from the west edge. Connect your grid
 to the strap ends at both edges, or to the straps along their length from
 your own TopMetal2 or a layer above.
 
-The block's sign-off on run ``route_l1_r33`` gave a static IR drop of 1.31% on
-``VDD`` (15.7 mV) and 1.24% on ``VSS`` (14.9 mV) at the typical corner, with
-the block fed only at the 50 ``VDD`` and 52 ``VSS`` strap ends at the die
-edges, at 218.5 mW on the workload run. The drops of the levels add, so of
-the 3% per rail your grid may drop at most 1.69% on ``VDD`` and 1.76% on
+The block's sign-off gave a static IR drop of 1.38% on ``VDD`` and 1.25% on
+``VSS`` at the typical corner, with the block fed only at the 50 ``VDD`` and
+52 ``VSS`` strap ends at the die edges, at 234.6 mW on the workload run
+(revision B: the same drops at 234.8 mW). The drops of the levels add, so of
+the 3% per rail your grid may drop at most 1.62% on ``VDD`` and 1.75% on
 ``VSS`` up to those strap ends.
 
 Keep-out
@@ -440,58 +495,35 @@ it has begun, wait until ``STATUS.busy`` reads 0, write ``CTRL`` with the new
 unchanged. Because every ``CTRL`` write carries ``round``, software must
 always write back its current value when it sets or clears ``enable``.
 
-Both revisions' views are timed at 130 MHz. Revision B's ECO on run
-``route_l1_r33`` (``eco_revb_r33b``) meets setup at the slow corner with
-+0.028 ns in sign-off (the flow's own timer reads -0.104 ns on it), so its
-views leave the chip little margin on the I bits of the notch output word
-register; they are internal paths and no port budget changes
-(``runs/eco_revb.rst``, ``runs/signoff_revb_r33b.rst``).
+Both revisions' views are timed at 130 MHz. In sign-off, revision B meets
+setup at the slow corner with +0.134 ns and revision A with +0.176 ns.
+Revision B's worst paths run through the rounding into the notch output word
+register. Timed from the hand-off netlist and SPEF, they read -0.059 ns at
+the slow corner, where revision A's worst path reads +0.072 ns, because
+sign-off extracts and derates the clock paths its own way. They are internal
+paths, and no port budget changes (``runs/eco_revb.rst``,
+``runs/signoff_revb_r55.rst``).
 
 Release 1.2
 -----------
 
-Release 1.2 rebuilds revision A's layout on the same outline, keep-out, pins
-and supply straps. The figures above come from release 1.1; what changes for
-you in release 1.2 is listed here, with figures of run ``route_l1_r55`` and
-its hand-off views.
+Release 1.2 keeps the outline, keep-out, pins and supply straps of release
+1.1. Replace every view, and change the following at the top:
 
-- Every pin stays exactly where release 1.1 put it.
-- The weak SRAM column and the two moment SRAMs stand 40.3 um further east.
-  The strong column does not move.
-- ``clk`` has a designed tree of 11 to 15 levels. The insertion delays below
-  are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
-  release 1.2 Liberty views at zero transition on the pin, without your
-  driver. The least ``clk`` figure is at an SRAM clock pin and the greatest
-  at a register. Revision B's views give the same figures within 1 ps.
-- The core units leave reset on the third ``clk`` edge after ``rst_n`` rises,
-  one edge later than in release 1.1.
-- The base layers hold 134 spare cell groups (1,608 cells, 1.22% of the
-  cells) for changes after tapeout. A metal-only change rewires Metal1 to
-  Metal5 and Via1 to Via4 only, and keeps the Metal1 rails, the Metal5
-  straps over the SRAMs, TopMetal1, TopMetal2 and their vias, and every base
-  layer. ``spec.rst`` (Spare cells) gives the groups and how a spare flop gets
-  its clock, reset and scan connection.
+- Balance your clock tree to the insertion in Clock insertion, and size your
+  clock drivers for the pin loads given there.
+- Shift each chain for the length in Scan, which differs for each revision.
+- Size your grid for the block's power and the share of the IR drop in Power.
+- Allow for the core units leaving reset on the third ``clk`` edge after
+  ``rst_n`` rises (``interface.rst``, Clocks and resets).
+- Keep the layers that a metal-only change needs (Spare cells).
 
-.. list-table::
-   :header-rows: 1
+Spare cells
+-----------
 
-   * - Clock, insertion delay
-     - Slow (ns)
-     - Typical (ns)
-     - Fast (ns)
-   * - ``clk``, least
-     - 1.746
-     - 1.107
-     - 0.758
-   * - ``clk``, greatest
-     - 2.477
-     - 1.633
-     - 1.152
-   * - ``pclk``, least
-     - 0.878
-     - 0.551
-     - 0.374
-   * - ``pclk``, greatest
-     - 0.892
-     - 0.560
-     - 0.381
+The base layers hold 134 spare cell groups (1,608 cells, 1.22% of the cells)
+for changes after tapeout. A metal-only change rewires Metal1 to Metal5 and
+Via1 to Via4 only, and keeps the Metal1 rails, the Metal5 straps over the
+SRAMs, TopMetal1, TopMetal2 and their vias, and every base layer.
+``spec.rst`` (Spare cells) gives the groups and how a spare flop gets its
+clock, reset and scan connection.
