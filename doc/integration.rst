@@ -178,7 +178,7 @@ insertion to its clock pins again as a latency. Each clock pin also carries
 zero transition are the least and greatest insertion in the table above,
 within 1 ps (1.746 and 2.477 ns for ``clk`` at slow). Your clock tree tool
 can take the pin's insertion from them. Time the block with propagated
-clocks. With ideal clocks, a timer takes these arcs out of the others, as if
+clocks. With ideal clocks, OpenSTA takes these arcs out of the others, as if
 the block's registers were clocked at the pin (the ``in_valid`` setup arc
 then reads 2.264 ns at slow, not 0.518 ns).
 
